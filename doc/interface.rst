@@ -1,0 +1,167 @@
+.. ============================================================================
+.. interface.rst : ports, formats and registers of Tomcod-CSI
+.. ============================================================================
+
+======================
+Tomcod-CSI Interface
+======================
+
+1 Ports
+=======
+
+The ports of ``tomcod_csi`` are listed in the following table. Every data
+port is sampled or driven on the rising edge of its clock.
+
+==================  ====  =====  ========  ===================================
+Port                Dir   Width  Clock     Function
+==================  ====  =====  ========  ===================================
+core_clk            in    1                Core clock, 909 ps
+reg_clk             in    1                Register clock, core_clk / 2, in phase
+core_rst_n          in    1                Core reset, active low, asynchronous
+reg_rst_n           in    1                Register reset, active low, asynchronous
+ch_valid            in    1      core_clk  Channel beat valid
+ch_ready            out   1      core_clk  Channel beat accepted when both high
+ch_data             in    128    core_clk  Channel beat
+ch_last             in    1      core_clk  Last beat of a pair
+rpt_valid           out   1      core_clk  Report valid
+rpt_ready           in    1      core_clk  Report accepted when both high
+rpt_data            out   64     core_clk  Report
+s_axi_awvalid       in    1      reg_clk   Write address valid
+s_axi_awready       out   1      reg_clk   Write address ready
+s_axi_awaddr        in    12     reg_clk   Write byte address
+s_axi_wvalid        in    1      reg_clk   Write data valid
+s_axi_wready        out   1      reg_clk   Write data ready
+s_axi_wdata         in    32     reg_clk   Write data
+s_axi_wstrb         in    4      reg_clk   Write byte strobes
+s_axi_bvalid        out   1      reg_clk   Write response valid
+s_axi_bready        in    1      reg_clk   Write response ready
+s_axi_bresp         out   2      reg_clk   Write response, always OKAY (0)
+s_axi_arvalid       in    1      reg_clk   Read address valid
+s_axi_arready       out   1      reg_clk   Read address ready
+s_axi_araddr        in    12     reg_clk   Read byte address
+s_axi_rvalid        out   1      reg_clk   Read data valid
+s_axi_rready        in    1      reg_clk   Read data ready
+s_axi_rdata         out   32     reg_clk   Read data
+s_axi_rresp         out   2      reg_clk   Read response, always OKAY (0)
+irq                 out   1      reg_clk   Interrupt, active high, level
+scan_en             in    1                Scan shift enable, 0 in functional use
+scan_in             in    16               Scan chain inputs
+scan_out            out   16               Scan chain outputs, 0 before scan insertion
+==================  ====  =====  ========  ===================================
+
+Both handshakes follow the valid/ready rule: once a source raises valid, it
+holds valid and its data unchanged until the beat is accepted.
+
+2 Channel Stream
+================
+
+A pair is 8 NSB beats, where NSB is the number of subbands in the pair's
+configuration. Beat k carries subband s = k / 8, point P = (k / 4) mod 2
+(0 for A, 1 for B) and receive antenna r = k mod 4. Port q of that antenna
+occupies ``ch_data[32q+31:32q]`` as {Q, I}, each a signed 16-bit value in
+units of 2\ :sup:`-6` of the noise standard deviation. ``ch_last`` is high on
+the last beat of the pair.
+
+The core accepts a beat only while it is running, a channel slot is free or
+being filled, and the channel store is not being read by projection. It
+accepts at most one beat every two cycles.
+
+A pair whose ``ch_last`` comes early is dropped at that beat. A pair whose
+beat 8 NSB has ``ch_last`` low is dropped, and the following beats are
+accepted and discarded up to and including the next ``ch_last``. Either case
+sets STREAM_ERROR and produces no report, and the next beat starts a new pair.
+
+3 Reports
+=========
+
+Each pair gives four reports, one per rank combination in the order (1,1),
+(1,2), (2,1), (2,2). The report word is laid out as in the following table.
+
+=========  =======================================================
+Bits       Field
+=========  =======================================================
+[20:0]     Accumulated score, u10.11
+[25:21]    Precoder index of point B
+[30:26]    Precoder index of point A
+[32:31]    Rank combination, 2 (rank A - 1) + (rank B - 1)
+[36:33]    NSB of the pair
+[47:37]    Zero
+[63:48]    Pair sequence number
+=========  =======================================================
+
+The pair sequence number is given to a pair when its last beat is accepted
+without error. It is 0 for the first such pair after START and counts up by
+one, modulo 65,536. A dropped pair takes no number.
+
+The report buffer holds four reports. Scoring of a pair starts only when the
+buffer is empty, so a stalled ``rpt_ready`` stops the engine and no report is
+lost or changed.
+
+4 Registers
+===========
+
+The registers are 32 bits wide at word-aligned byte addresses, as listed in
+the following table. Address bits [1:0] are ignored. Addresses not listed
+read as zero and ignore writes, with an OKAY response. Writes honour
+``s_axi_wstrb`` byte by byte.
+
+=======  ===========  ======  ==========  ==================================
+Offset   Name         Access  Reset       Fields
+=======  ===========  ======  ==========  ==================================
+0x000    ID           RO      0x7C51_0000 + LANES
+0x004    CTRL         WO      0           [0] START, [1] ABORT, [2] CLEAR; reads 0
+0x008    CONFIG       RW      0x0000_0001 [3:0] NSB, [11:8] BSA, [15:12] BSB
+0x00C    STATUS       RO      0           [0] RUNNING, [1] BUSY, [3:2] full channel slots
+0x010    IRQ_STATUS   RW1C    0           [0] PAIR_DONE, [1] STREAM_ERROR
+0x014    IRQ_ENABLE   RW      0           [1:0] enables of IRQ_STATUS bits
+0x018    PAIR_COUNT   RO      0           [15:0] pairs reported since CLEAR
+0x01C    ERROR_COUNT  RO      0           [15:0] dropped pairs since CLEAR
+=======  ===========  ======  ==========  ==================================
+
+A CONFIG write of NSB 0 stores 1, and a value above 10 stores 10. Other
+fields are stored as written. ``irq`` is high while
+(IRQ_STATUS & IRQ_ENABLE) is not zero.
+
+START makes an idle core run: it then accepts pairs and processes them in
+order, and the pair sequence number restarts at 0. ABORT makes a running core
+idle: the pairs in the channel slots, projection and lanes are dropped, and
+reports not yet presented on the report port are discarded. A report that is
+presented stays until accepted. CLEAR sets PAIR_COUNT and ERROR_COUNT to 0.
+PAIR_DONE is set when the fourth report of a pair enters the report buffer.
+BUSY is high while any pair is in a channel slot, projection or the lanes.
+
+5 Requests That Meet
+====================
+
+Where requests can meet on one register or resource, the outcome is as in
+the following table.
+
+==============================================  ===============================
+Case                                            Outcome
+==============================================  ===============================
+AXI write and read of one register, same cycle  The read returns the value before the write
+Write address and data in different cycles      The write takes effect when both have arrived
+New AW or W while a B response is pending       Not accepted until B is taken
+New AR while an R response is pending           Not accepted until R is taken
+START while running                             No effect
+ABORT while idle                                No effect
+START and ABORT in one write                    ABORT acts, the core is idle
+IRQ_STATUS clear and event in one cycle         The event sets the bit
+CLEAR and PAIR_DONE event in one cycle          The count is 0 after the cycle
+CONFIG write while pairs are in flight          Applies from the next pair's first beat
+Channel beat while both slots are full          Not accepted, ch_ready is low
+Channel beat while projection reads the store   Not accepted, ch_ready is low
+rpt_ready low while four reports wait           Scoring of the next pair waits
+==============================================  ===============================
+
+6 Resets
+========
+
+No port accepts a transfer while the logic behind it is in reset:
+``ch_ready`` and ``rpt_valid`` are low during a core reset, and
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low during a register reset. ``irq`` is low during a
+register reset. What each reset does alone, and the minimum lengths, are
+given in the specification, section 7. An access that starts in the first
+cycle after a reset input rises waits with its valid high and is accepted
+once the two-stage synchronizer has released the logic.

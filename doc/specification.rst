@@ -1,0 +1,354 @@
+.. ============================================================================
+.. specification.rst : Tomcod-CSI block specification
+.. ============================================================================
+
+==========================
+Tomcod-CSI Specification
+==========================
+
+1 Design
+========
+
+Tomcod-CSI searches the joint-transmission hypotheses of two transmission
+points (A and B) for a handset modem with four receive antennas. For each
+pair of channel measurement resources it scores every combination of the two
+points' NR Type I single-panel precoders (4 CSI-RS ports, N1 = 2, N2 = 1,
+O1 = 4, codebook mode 1) and ranks, per subband, and reports the best
+hypothesis of each of the four rank combinations. Each point has 32 rank-1
+and 32 rank-2 precoders, so there are 4,096 joint hypotheses.
+
+The score of a hypothesis is the sum of both points' MMSE-receiver capacities,
+each point treating the other's layers as interference. The channel estimates
+arrive whitened, so that V\ :sup:`H` V of a received layer matrix is its SNR.
+With G\ :sub:`A` = I + V\ :sub:`A`\ :sup:`H` V\ :sub:`A`,
+G\ :sub:`B` = I + V\ :sub:`B`\ :sup:`H` V\ :sub:`B` and
+X = V\ :sub:`A`\ :sup:`H` V\ :sub:`B`, the sum capacity is::
+
+    C = log2 det G_A + 2 log2 det S_B - log2 det G_B
+    S_B = G_B - X^H G_A^-1 X
+
+The block is one flat level, ``tomcod_csi``, with nine single-port SRAM
+macros. The core clock runs at 1.1 GHz (909 ps) and the AXI4-Lite register
+clock at 550 MHz, divided outside the block and in phase with the core clock.
+
+2 Hypotheses and Numbering
+==========================
+
+2.1 Precoders
+-------------
+
+The beam vector of beam l (0 to 7) is v\ :sub:`l` = [1, w\ :sub:`l`] with
+w\ :sub:`l` = e\ :sup:`j pi l / 4`. Ports 0 and 1 form polarization 0 and
+ports 2 and 3 polarization 1. A precoder of point P is identified by its rank
+r (1 or 2) and its index i (0 to 31) as in the following table.
+
+========  ==========================  ===============================  ==================
+Rank      Index fields                Layer columns (before scaling)   Scaling
+========  ==========================  ===============================  ==================
+1         l = i[4:2], n = i[1:0]      [v_l ; j^n v_l]                  1/2
+2         l = i[4:2], m = i[1], n =   [v_l ; j^n v_l] and              1/(2 sqrt 2)
+          i[0]                        [v_l' ; -j^n v_l'],
+                                      l' = (l + 4m) mod 8
+========  ==========================  ===============================  ==================
+
+The precoder code is p = 32 (r - 1) + i, six bits.
+
+2.2 Rank Combinations and Hypotheses
+------------------------------------
+
+The rank combination c = 2 (r\ :sub:`A` - 1) + (r\ :sub:`B` - 1) is processed
+in the order 0 (1,1), 1 (1,2), 2 (2,1), 3 (2,2). Within a combination the
+hypothesis number is h = 32 i\ :sub:`A` + i\ :sub:`B` (0 to 1,023). Block b
+(0 to 15) holds the hypotheses 64 b to 64 b + 63.
+
+Among equal accumulated scores the lowest hypothesis number is reported.
+Because the rank-2 precoders with m = 0 and n = 0 or 1 have the same
+W W\ :sup:`H`, such ties occur on every channel.
+
+3 Arithmetic
+============
+
+All values are two's complement or unsigned integers. ``x >>> n`` is an
+arithmetic shift right (rounding toward minus infinity), ``sat(x, w)`` clamps
+x to the signed w-bit range, ``usat(x, w)`` to the unsigned w-bit range, and
+``bitlen(x)`` is the position of the leading one plus one (``bitlen(0)`` is
+0). ``shift(x, n)`` is ``x << n`` for n >= 0 and ``x >>> -n`` otherwise.
+The reference model (``model/csi_model.py``) implements these steps and is
+bit-exact with the RTL.
+
+3.1 Channel
+-----------
+
+A channel coefficient H[r][q] (receive antenna r, port q) is a complex number
+with signed 16-bit I and Q. Its real value is the integer times 2\ :sup:`-6`.
+
+3.2 Beams
+---------
+
+For point P, subband s, polarization g and beam l, the beam element of
+receive antenna r is formed from h0 = H[r][2g] and h1 = H[r][2g+1]::
+
+    (wc, ws) = W[l], W = (32768,0) (23170,23170) (0,32768) (-23170,23170)
+                         (-32768,0) (-23170,-23170) (0,-32768) (23170,-23170)
+    ure = 32768 h0.re + wc h1.re - ws h1.im
+    uim = 32768 h0.im + wc h1.im + ws h1.re
+    b.re = sat((ure + 2^(14+BS)) >>> (15+BS)), clamped to -127..127
+    b.im = likewise from uim
+
+BS is the point's beam shift (0 to 15) from its pair configuration, so a beam
+LSB is worth 2\ :sup:`BS-6`. The value -128 is never produced.
+
+3.3 Layer Columns and Gram Block
+--------------------------------
+
+A layer column a (four complex elements, 9-bit components) is
+a[r] = b\ :sub:`0`\ [r] + phi b\ :sub:`1`\ [r], with b\ :sub:`0` and
+b\ :sub:`1` the beams of the layer's beam index in polarizations 0 and 1 and
+phi = j\ :sup:`n` for layer 1 and -j\ :sup:`n` for layer 2. The raw Gram block
+Q = A\ :sup:`H` A is exact: q11 and q22 are unsigned 19-bit, q12 is complex
+with signed 20-bit parts (q12 = sum over r of conj(a1[r]) a2[r]). For rank 1
+only q11 exists.
+
+The real Gram block is G = I + 2\ :sup:`e` Q with e = 2 BS - 12 - k, where
+k = 2 for rank 1 and 3 for rank 2.
+
+3.4 Projection Factors
+----------------------
+
+With M = Q + 2\ :sup:`-e` I, G = 2\ :sup:`e` M and
+G\ :sup:`-1` = 2\ :sup:`-e` M\ :sup:`-1`. Projection stores the LDL factors
+of M (M = L D L\ :sup:`H`, L = [[1, 0], [l21, 1]]) as inverse square roots of
+D, which give the inverse, and log2 det G.
+
+Floating values are (m, x) with a 16-bit mantissa m and value
+m 2\ :sup:`x-15`::
+
+    tofloat(v, E):  q = bitlen(v) - 16;  m = shift(v, -q);  x = E + q + 15
+    fmul((ma,xa), (mb,xb)):  P = ma mb;  q = bitlen(P) - 16
+                             m = P >> q;  x = xa + xb - 15 + q
+    invsqrt(v, E), v > 0, value v 2^E:
+        p = bitlen(v) - 1;  t = p + E
+        if t odd:  G = shift(v, 15 - p);  t = t - 1      (G = g 2^14, g in [2,4))
+        else:      G = shift(v, 14 - p)                  (g in [1,2))
+        Y0 = SEED[G >> 9]                                (index 32..127)
+        A = Y0 Y0;  B = (G A) >> 30;  C = 3 * 2^16 - B;  Y1 = (Y0 C) >> 17
+        m = min(Y1 >> 1, 65535);  x = -t/2
+
+``SEED[i] = round(2^16 / sqrt((i + 0.5) / 32))`` for i = 32 to 127, and is
+generated into ``rtl/csi_tables_pkg.sv`` by ``model/gen_tables.py``.
+
+The fixed-point M has 16 fractional bits: m11 = (q11 << 16) + 2\ :sup:`16-e`,
+m22 likewise, and the exact determinant has 32::
+
+    detq = q11 q22 - q12.re^2 - q12.im^2                 (exact, >= 0)
+    det  = (detq << 32) + ((q11 + q22) << (32 - e)) + (1 << (32 - 2e))
+
+The stored factors are::
+
+    s1  = invsqrt(m11, -16)
+    s2  = fmul(fmul(tofloat(m11, -16), s1), invsqrt(det, -32))     (rank 2)
+    sq  = fmul(s1, s1)                                             (rank 2)
+    l21.re = sat(shift( q12.re sq.m, sq.x - 3), 17)                (rank 2)
+    l21.im = sat(shift(-q12.im sq.m, sq.x - 3), 17)                (rank 2)
+    L   = usat(e 2048 + LOG2(m11) - 16 * 2048, 17)                 (rank 1)
+    L   = usat(2e 2048 + LOG2(det) - 32 * 2048, 17)                (rank 2)
+
+l21 has 12 fractional bits, and L is log2 det G with 11 fractional bits. For
+rank 1, s2 and l21 are stored as zero.
+
+3.5 Log2 Table
+--------------
+
+For an integer v >= 1, with p = bitlen(v) - 1 and
+f = (shift(v, 8 - p)) & 255::
+
+    LOG2(v) = 2048 p + LT[f],   LT[f] = round(2048 log2(1 + f / 256))
+
+LT is generated with SEED. LOG2 of a power of two is exact.
+
+3.6 Scoring Lane
+----------------
+
+For a hypothesis with columns a\ :sub:`A,i` (i < r\ :sub:`A`) and
+a\ :sub:`B,j` (j < r\ :sub:`B`) of subband s::
+
+    x_ij  = sum_r conj(aA_i[r]) aB_j[r]                  (exact, 20-bit parts)
+    QB    = raw Gram block of B's columns (3.3)
+    z1j   = x1j
+    z2j   = x2j - ((l21 x1j) >>> 12), parts saturated to 24 bits   (rank A 2)
+    w1j   = sat(shift(z1j s1.m, s1.x - 3), 23) per part
+    w2j   = sat(shift(z2j s2.m, s2.x - 3), 23) per part              (rank A 2)
+    t_jk  = (sum_i conj(w_ij) w_ik) >>> 12                           (j <= k)
+    d_jk  = (qB_jk << 12) - t_jk
+    S_jk  = shift(d_jk, eB) + (4096 if j = k)                        (eB = 2 BSB - 12 - kB)
+    S_jj  = max(S_jj, 4096)                                          (diagonal clamp at 1)
+
+w has 12 fractional bits, and t, d and S have 12. For r\ :sub:`B` = 1,
+``LS = LOG2(S11) - 12 * 2048``. For r\ :sub:`B` = 2, the block is normalized
+by n = max(0, bitlen(max(S11, S22)) - 24)::
+
+    S11' = S11 >> n;  S22' = S22 >> n;  S12' = sat(S12 >>> n, 25) per part
+    det' = S11' S22' - S12'.re^2 - S12'.im^2
+    LS   = LOG2(det') + (2n - 24) 2048      if det' >= 1, else 0
+
+The clamps and the score are::
+
+    LS    = max(LS, 0, LB - LA)
+    score = usat(LA + 2 LS - LB, 18)                     (u7.11)
+
+LA is the L of A's precoder and LB that of B's. The lower bound LB - LA holds
+exactly, because each point's own capacity is at least zero, and with it the
+score is at least |LA - LB|, so rounding never makes it negative.
+
+3.7 Accumulation and Selection
+------------------------------
+
+The accumulated score of a hypothesis over the subbands is the saturating sum
+of its subband scores in an unsigned 21-bit word (u10.11). For each rank
+combination the hypothesis with the greatest accumulated score is reported,
+and the lowest hypothesis number among equals.
+
+4 Schedule
+==========
+
+A pair is processed in two phases. Projection reads the pair's channel slot,
+writes 8 beams per polarization and subband into the beam banks and 3 words
+per precoder and subband into the covariance stores. Scoring then deals the
+hypothesis-subbands to the lanes in the order combination, block, subband,
+hypothesis (fastest), as one continuous stream. In every 16-cycle frame each
+lane takes one item, lane i the i-th of the frame. Lane i reads its operands
+in cycles 4i to 4i + 2 of the frame, so its scores leave at a fixed offset
+and never meet another lane's at select.
+
+The throughput target is at most 22,600 cycles per subband per pair, measured
+by the bench as ``FIGURE subband_cycles``. With LANES = 3 the lanes take
+4,096 x 16 / 3 = 21,846 cycles per subband, and projection about 250.
+
+Ingest of the next pairs (up to two channel slots) overlaps projection and
+scoring. Projection of a pair starts when the previous pair has left the
+lanes, and scoring starts only when the report buffer is empty.
+
+5 Memories
+==========
+
+The memories and their word layouts are given in the following table.
+
+=================  ===================  ====  ===========================================
+Store              Macro                Count Word and address
+=================  ===================  ====  ===========================================
+Channel store P    fakeram_256x64       2     Address 128 slot + 8 s + 2 r + h; word
+                                              {Q[2h+1], I[2h+1], Q[2h], I[2h]} of
+                                              antenna r, 16 bits each
+Beam bank (P, g)   fakeram7_128x64      4     Address 8 s + l; element r in bits
+                                              [16r+15:16r] as {Q[7:0], I[7:0]}
+Covariance store P fakeram7_2048x39     2     Address 3 (64 s + p) + w; word 0
+                                              {L, s1.x[5:0], s1.m}, word 1
+                                              {l21.re, s2.x[5:0], s2.m}, word 2
+                                              {22'b0, l21.im}
+Accumulator        fakeram7_64x21       1     Address h mod 64; accumulated score
+=================  ===================  ====  ===========================================
+
+6 Configuration
+===============
+
+The configuration register (NSB, BSA, BSB) is sampled at the first accepted
+beat of each pair and kept with the pair's channel slot. That copy governs the
+pair's ingest, projection, scoring and report, whatever is written later.
+
+7 Resets
+========
+
+Each clock domain has its own reset input, asynchronous at the port and
+synchronized in its own domain by a two-stage synchronizer. The minimum
+asserted length is 4 cycles of the domain's own clock for both
+``core_rst_n`` and ``reg_rst_n``.
+
+A core reset alone clears the core: both channel slots, projection, the lanes,
+select and the report buffer. ``ch_ready`` and ``rpt_valid`` are low while the
+core is in reset, and the core is idle (not running) afterwards. The register
+file keeps its contents, and no command or event is created.
+
+A register reset alone returns every register to its reset value and clears
+the AXI4-Lite channels. The core goes on with its current pairs and their
+latched configurations, and stays running or idle as it was. No command or
+event is created: while either domain is in reset, each command and event
+detector takes the current level of its toggle and gives no pulse.
+
+8 Units
+=======
+
+8.1 Structure
+-------------
+
+The units are listed in the following table, in data-flow order from the west
+edge to the east edge.
+
+===================  =========  ==================================================
+Module               Clock      Function
+===================  =========  ==================================================
+csi_ingest           core_clk   Channel stream, two channel slots with their latched
+                                configuration, channel store ports
+csi_projection       core_clk   Beams into the beam banks, factors into the
+                                covariance stores
+csi_sequencer        core_clk   Run state, commands, pair order, hypothesis dealing,
+                                beam bank and covariance store ports
+csi_lane             core_clk   One hypothesis-subband every 16 cycles (LANES copies)
+csi_select           core_clk   Accumulator loop, best per rank combination, report
+                                buffer and report port
+csi_regs             reg_clk    AXI4-Lite registers, interrupt, command toggles
+csi_log2             core_clk   LOG2 of section 3.5, two-cycle pipeline
+csi_sram_*           core_clk   Macro wrappers with registered inputs and outputs
+csi_clock_gate       either     Integrated clock gate with test enable
+csi_reset_sync       either     Two-stage reset synchronizer
+===================  =========  ==================================================
+
+Every SRAM wrapper registers its inputs (ce, we, addr, wdata) and the macro's
+read data, so read data is valid 3 cycles after the request is presented and
+a write takes effect 2 cycles after. Internal resets are synchronous and
+active low (``rst_n``).
+
+8.2 Lane Interface
+------------------
+
+The lane interface is given in the following table. The broadcast buses are
+the read data outputs of the beam bank and covariance store wrappers, shared
+by all lanes. The sequencer gives each lane its own capture strobes, in the
+cycles in which the buses hold that lane's words.
+
+================  ====  ======  ==================================================
+Port              Dir   Width   Function
+================  ====  ======  ==================================================
+beam_a0, beam_a1  in    64      Beam bank (A, 0) and (A, 1) read data
+beam_b0, beam_b1  in    64      Beam bank (B, 0) and (B, 1) read data
+cov_a, cov_b      in    39      Covariance store A and B read data
+capture_beam      in    2       Capture all four beam buses as layer 1 (bit 0) or 2
+capture_cov_a     in    3       Capture cov_a as word 0, 1 or 2
+capture_cov_b     in    1       Capture cov_b as word 0
+item_valid        in    1       Descriptor valid, no earlier than the last capture
+rank_a, rank_b    in    1       Rank minus one
+index_a, index_b  in    5       Precoder indices
+beam_shift_b      in    4       BSB of the pair
+item_tag          in    16      Passed to the score unchanged
+score_valid       out   1       Score valid, exactly LANE_LATENCY cycles after item_valid
+score             out   18      Score of section 3.6
+score_tag         out   16      The item's tag
+================  ====  ======  ==================================================
+
+item_valid comes at most once every 16 cycles. The captures of the next item
+can start in the cycle after item_valid.
+
+8.3 Scoring Slots
+-----------------
+
+In each frame of 16 cycles lane i is served in cycles 4i to 4i + 2. In cycle
+4i the sequencer requests layer 1 of both points from the four beam banks,
+word 0 of A's precoder from covariance store A and word 0 of B's precoder
+from covariance store B. In cycle 4i + 1 it requests layer 2 (rank-2 points
+only) and word 1 from store A, and in cycle 4i + 2 word 2 from store A. The
+capture strobes follow each request by 3 cycles, and item_valid comes with
+the last of them. Requests of rank-1 layers 2 are not made and their
+strobes are not given.
+
+The item tag holds, from bit 15 down: the last item of the pair (1), the rank
+combination (2), the block (4), the first subband (1), the last subband (1),
+the hypothesis number modulo 64 (6), and one spare bit (bit 0, zero).

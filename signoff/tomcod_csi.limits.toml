@@ -1,0 +1,67 @@
+# Tomcod-CSI limits from the requirements. Periods and port budgets name their mode.
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_2048x39 = 3.0
+macro_mw.fakeram7_64x21 = 0.5
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 1.818
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["ch_*", "rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.730]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_subband_cycles"
+max = 22600
