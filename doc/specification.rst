@@ -62,8 +62,10 @@ hypothesis number is h = 32 i\ :sub:`A` + i\ :sub:`B` (0 to 1,023). Block b
 (0 to 15) holds the hypotheses 64 b to 64 b + 63.
 
 Among equal accumulated scores the lowest hypothesis number is reported.
-Because the rank-2 precoders with m = 0 and n = 0 or 1 have the same
-W W\ :sup:`H`, such ties occur on every channel.
+The rank-2 precoders with m = 0 and n = 0 or 1 have the same W W\ :sup:`H`,
+so their exact scores are equal on every channel. Their fixed-point scores
+are often equal and can differ in the last bits, and the rule then applies to
+the fixed-point sums.
 
 3 Arithmetic
 ============

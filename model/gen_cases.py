@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the testbench cases into tests/cases
+# ============================================================================
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import csi_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+SCALE = 64
+FULL_SCALE = 32767
+
+
+# ----------------------------------------------------------------------------
+# Channel helpers
+# ----------------------------------------------------------------------------
+
+def quantize(value):
+    # Noise standard deviation units to signed 16-bit I/Q in units of 2^-6
+    re = max(-FULL_SCALE - 1, min(FULL_SCALE, round(value.real * SCALE)))
+    im = max(-FULL_SCALE - 1, min(FULL_SCALE, round(value.imag * SCALE)))
+    return (re, im)
+
+
+def to_integer(matrix):
+    return [[quantize(matrix[r][q]) for q in range(4)] for r in range(4)]
+
+
+def complex_gauss(rng, power):
+    sigma = math.sqrt(power / 2)
+    return complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+
+
+def rayleigh(rng, snr_db):
+    power = 10 ** (snr_db / 10)
+    return [[complex_gauss(rng, power) for _ in range(4)] for _ in range(4)]
+
+
+def tapped(rng, snr_db, nsb):
+    # Three-tap channel sampled at nsb subbands
+    delays = (0.0, 1.3, 3.1)
+    weights = (0.57, 0.29, 0.14)
+    power = 10 ** (snr_db / 10)
+    taps = [[[complex_gauss(rng, power * weight) for _ in range(4)] for _ in range(4)]
+            for weight in weights]
+    subbands = []
+    for s in range(nsb):
+        rotation = [cmath.exp(-2j * math.pi * s * delay / 10) for delay in delays]
+        subbands.append([[sum(taps[k][r][q] * rotation[k] for k in range(3))
+                          for q in range(4)] for r in range(4)])
+    return subbands
+
+
+def port_response(l, n):
+    # Port row matched by the rank-1 precoder (l, n): conj([v_l ; j^n v_l])
+    w = cmath.exp(1j * math.pi * l / 4)
+    phase = 1j ** n
+    return [1, w.conjugate(), phase.conjugate(), (phase * w).conjugate()]
+
+
+def outer(receive, ports, gain):
+    return [[gain * receive[r] * ports[q] for q in range(4)] for r in range(4)]
+
+
+def add(*matrices):
+    return [[sum(m[r][q] for m in matrices) for q in range(4)] for r in range(4)]
+
+
+def unit_vectors(rng, count):
+    # Orthonormal receive vectors by Gram-Schmidt
+    result = []
+    while len(result) < count:
+        v = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(4)]
+        for u in result:
+            dot = sum(u[r].conjugate() * v[r] for r in range(4))
+            v = [v[r] - dot * u[r] for r in range(4)]
+        norm = math.sqrt(sum(abs(x) ** 2 for x in v))
+        result.append([x / norm for x in v])
+    return result
+
+
+def zero_channel():
+    return [[(0, 0)] * 4 for _ in range(4)]
+
+
+def pair(channel_a, channel_b):
+    return {"a": channel_a, "b": channel_b, "nsb": len(channel_a)}
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_kat():
+    # Point A is a line-of-sight channel matched by beam l = 2 with ports 2 and 3
+    # at -j times ports 0 and 1, and point B is zero. Every beam of A is then
+    # exact (64 at BSA 4), every B precoder scores alike, and the score is
+    # log2 det G_A. Rank 1: only i = 4 l + 1 = 9 doubles the beam, G = 1025.
+    # Rank 2: i = 8, 9 and 11 all capture the full power at half the layer
+    # gain, det G = 513, and the lowest, 8, is reported. The LOG2 table truncates
+    # to 10.0 and 9.0 bits.
+    gains = [(512, 0), (0, 512), (-512, 0), (0, -512)]
+    channel_a = []
+    for re, im in gains:
+        alpha = complex(re, im)
+        row = [alpha * p for p in port_response(2, 1)]
+        channel_a.append([(round(x.real), round(x.imag)) for x in row])
+    expected = [(9 * 32, 20480), (9 * 32, 20480), (8 * 32, 18432), (8 * 32, 18432)]
+    return [pair([channel_a], [zero_channel()])], expected
+
+
+def case_random():
+    rng = random.Random(1001)
+    pairs = []
+    for _ in range(2):
+        channel_a = to_integer(rayleigh(rng, rng.uniform(10, 20)))
+        channel_b = to_integer(rayleigh(rng, rng.uniform(10, 20)))
+        pairs.append(pair([channel_a], [channel_b]))
+    return pairs, None
+
+
+def case_collinear():
+    # Only port 0 (first pair) or ports 0 and 2 (second pair) carry signal, so
+    # every precoder of a point gives the same layer powers and no hypothesis
+    # can steer A and B apart in rank 2. First pair: rank-1 layers of
+    # G_A = 1002 and G_B = 4000 on nearly parallel receive vectors, so the
+    # Schur complement keeps about 7 of 4000. Second pair: orthogonal layers of
+    # about 45 dB each, with B equal to A plus a small perturbation.
+    rng = random.Random(1002)
+    u, v, w = unit_vectors(rng, 3)
+    near = [u[r] + 0.02 * v[r] for r in range(4)]
+    norm = math.sqrt(sum(abs(x) ** 2 for x in near))
+    near = [x / norm for x in near]
+    single = [1, 0, 0, 0]
+    first = pair([to_integer(outer(u, single, 2 * math.sqrt(1001)))],
+                 [to_integer(outer(near, single, 2 * math.sqrt(3999)))])
+
+    gain = 2 * math.sqrt(10 ** 4.5)
+    clean = add(outer(u, single, gain), outer(w, [0, 0, 1, 0], gain))
+    perturbation = rayleigh(rng, 0)
+    second = pair([to_integer(clean)],
+                  [to_integer([[clean[r][q] + perturbation[r][q] if q in (0, 2) else 0
+                                for q in range(4)] for r in range(4)])])
+    return [first, second], None
+
+
+def case_ties():
+    # Both points have ports 2 and 3 silent, so the precoders that differ only
+    # in n give identical layer columns and exactly equal scores. Each point is
+    # a line-of-sight beam on ports 0 and 1 plus weak scatter, so the rank-2
+    # precoders with m = 0 (both layers on the strongest beam) win and the even
+    # index of each tied pair is reported.
+    rng = random.Random(1003)
+    u1, u2 = unit_vectors(rng, 2)
+    matrices = []
+    for receive, beam, gain in ((u1, 4, 9.0), (u2, 6, 7.0)):
+        ports = port_response(beam, 0)[:2] + [0, 0]
+        scatter = rayleigh(rng, 3)
+        los = outer(receive, ports, gain)
+        matrices.append([[los[r][q] + (scatter[r][q] if q < 2 else 0) for q in range(4)]
+                         for r in range(4)])
+    return [pair([to_integer(matrices[0])], [to_integer(matrices[1])])], None
+
+
+def case_tensb():
+    rng = random.Random(1004)
+    channel_a = [to_integer(m) for m in tapped(rng, 16, 10)]
+    channel_b = [to_integer(m) for m in tapped(rng, 13, 10)]
+    return [pair(channel_a, channel_b)], None
+
+
+def case_workload():
+    rng = random.Random(1005)
+    pairs = []
+    for _ in range(3):
+        channel_a = [to_integer(m) for m in tapped(rng, rng.uniform(10, 20), 2)]
+        channel_b = [to_integer(m) for m in tapped(rng, rng.uniform(10, 20), 2)]
+        pairs.append(pair(channel_a, channel_b))
+    return pairs, None
+
+
+def case_mixed():
+    rng = random.Random(1006)
+    low = pair([to_integer(rayleigh(rng, 8))], [to_integer(rayleigh(rng, 12))])
+    high = pair([to_integer(m) for m in tapped(rng, 30, 3)],
+                [to_integer(m) for m in tapped(rng, 36, 3)])
+    return [low, high], None
+
+
+CASES = (
+    ("kat", case_kat),
+    ("random", case_random),
+    ("collinear", case_collinear),
+    ("ties", case_ties),
+    ("tensb", case_tensb),
+    ("workload", case_workload),
+    ("mixed", case_mixed),
+)
+
+
+# ----------------------------------------------------------------------------
+# Expected results
+# ----------------------------------------------------------------------------
+
+def evaluate(item, seq):
+    # Beam shifts as an AGC sets them: the smallest that leaves every beam unclamped
+    bsa = model.beam_shift(item["a"])
+    bsb = model.beam_shift(item["b"])
+    nsb = item["nsb"]
+    per_subband = [model.subband_scores(item["a"][s], item["b"][s], bsa, bsb)
+                   for s in range(nsb)]
+    totals = model.accumulate(per_subband)
+    winners = model.select(totals)
+    reports = [model.report_word(c, h, score, nsb, seq) for c, (h, score) in enumerate(winners)]
+    if reports != model.run_pair(item["a"], item["b"], nsb, bsa, bsb, seq):
+        raise RuntimeError("run_pair differs from the subband path")
+    return {"bsa": bsa, "bsb": bsb, "nsb": nsb, "totals": totals, "winners": winners,
+            "reports": reports, "beats": model.beats_of_pair(item["a"], item["b"], nsb)}
+
+
+def check_kat(results, expected):
+    found = [(h, score) for h, score in results[0]["winners"]]
+    if found != expected:
+        raise RuntimeError(f"kat winners {found} differ from theory {expected}")
+
+
+def check_ties(results):
+    result = results[0]
+    for c, (h, score) in enumerate(result["winners"]):
+        rank_a = 1 + (c >> 1)
+        rank_b = 1 + (c & 1)
+        index_a = h >> 5
+        index_b = h & 31
+        for rank, index, sibling in ((rank_a, index_a, h + 32), (rank_b, index_b, h + 1)):
+            if rank != 2:
+                continue
+            if index & 3 != 0:
+                raise RuntimeError(f"ties: combination {c} reports index {index}, not m = 0, n = 0")
+            if result["totals"][c][sibling] != score:
+                raise RuntimeError(f"ties: combination {c} sibling of {h} does not tie")
+
+
+def check_mixed(results):
+    shifts = [(result["bsa"], result["bsb"]) for result in results]
+    if shifts[0] == shifts[1] or results[0]["nsb"] == results[1]["nsb"]:
+        raise RuntimeError("mixed: pairs share a configuration")
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write(path, title, lines):
+    name = os.path.basename(path)
+    with open(path, "w", newline="\n") as handle:
+        handle.write(f"// {name} : {title}, generated by model/gen_cases.py\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def generate(case_dir):
+    os.makedirs(case_dir, exist_ok=True)
+    summary = []
+    for name, builder in CASES:
+        pairs, expected = builder()
+        results = [evaluate(item, seq) for seq, item in enumerate(pairs)]
+        if name == "kat":
+            check_kat(results, expected)
+        if name == "ties":
+            check_ties(results)
+        if name == "mixed":
+            check_mixed(results)
+
+        configs = [f"{model.config_word(r['nsb'], r['bsa'], r['bsb']):08x}" for r in results]
+        beats = [f"{data:032x}" for r in results for data, _ in r["beats"]]
+        reports = [f"{word:016x}" for r in results for word in r["reports"]]
+        base = os.path.join(case_dir, name)
+        write(base + ".pairs.hex", "pair configurations", configs)
+        write(base + ".beats.hex", "channel beats", beats)
+        write(base + ".reports.hex", "expected reports", reports)
+        summary.append((name, len(results), sum(r["nsb"] for r in results), configs))
+    return summary
+
+
+if __name__ == "__main__":
+    target = sys.argv[1] if len(sys.argv) > 1 else CASE_DIR
+    for name, count, subbands, configs in generate(target):
+        print(f"{name:<10} pairs {count}  subbands {subbands:>2}  config {' '.join(configs)}")
