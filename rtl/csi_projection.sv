@@ -257,7 +257,7 @@ module csi_projection (
   end
 
   // The schedule never presents a beam write with a precoder read.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !((read_first || read_second) && write_valid_q));
 
   // ==========================================================================
