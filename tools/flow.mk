@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.mk : tool rules of the flow (gatesyn, laypnr, eqcheck)
+# ============================================================================
+SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null | head -1)
+
+LOGS := $(OUT)/logs
+
+# Shows the end of a failed tool's log, then fails.
+define run_logged
+	@mkdir -p $(LOGS)
+	@echo "$(1) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+# ============================================================================
+# Synthesis (gatesyn)
+# ============================================================================
+SYNTH_ENV = SETUP=$(SETUP)/setup.tcl SYNTH_TOP=$(BLOCK) SYNTH_FILES="$(RTL)" \
+            SYNTH_PARAMS="$(if $(LANES),LANES=$(LANES))" SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+
+$(OUT)/1_synth.v: $(STAMPS)/synth
+	$(call run_logged,env $(SYNTH_ENV) SYNTH_OUT=$(OUT) gatesyn tools/synth.tcl,$(LOGS)/1_synth.log)
+	cp $(FUNC_SDC) $(OUT)/1_synth.sdc
+
+# Cell counts for each accepted lane count, apart from the flow's netlist.
+synth-lanes: $(SETUP)/setup.tcl
+	@for lanes in 2 3 4; do \
+	  mkdir -p $(OUT)/lanes/$$lanes; \
+	  env $(SYNTH_ENV) SYNTH_PARAMS=LANES=$$lanes SYNTH_OUT=$(OUT)/lanes/$$lanes \
+	    gatesyn tools/synth.tcl > $(OUT)/lanes/$$lanes/synth.log 2>&1 || { tail $(OUT)/lanes/$$lanes/synth.log; exit 1; }; \
+	  echo "LANES=$$lanes: $$(grep -h FLOW-040 $(OUT)/lanes/$$lanes/synth.log)"; \
+	done
+
+# ============================================================================
+# Layout stages (laypnr)
+# ============================================================================
+STAGE_ENV = FLOW_SETUP=$(SETUP)/setup.tcl FLOW_TOP=$(BLOCK) FLOW_OUT=$(OUT) FLOW_SDC=$(FUNC_SDC) \
+            FLOW_THREADS=$(THREADS) REPORTS_DIR=$(OUT)/reports
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=2_floorplan FLOW_INPUT=$(OUT)/1_synth.v \
+	  FLOW_SCRIPTS="$(FLOORPLAN_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/2_floorplan.log)
+
+$(OUT)/3_place.odb: $(STAMPS)/place
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=3_place FLOW_INPUT=$(OUT)/2_floorplan.odb \
+	  FLOW_SCRIPTS="$(PLACE_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/3_place.log)
+
+$(OUT)/4_cts.odb: $(STAMPS)/cts
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=4_cts FLOW_INPUT=$(OUT)/3_place.odb \
+	  FLOW_SCRIPTS="$(CTS_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/4_cts.log)
+
+$(OUT)/5_1_grt.odb: $(STAMPS)/grt
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=5_1_grt FLOW_INPUT=$(OUT)/4_cts.odb FLOW_CLOCK_TREE=1 \
+	  FLOW_SCRIPTS="$(ROUTE_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/5_1_grt.log)
+
+$(OUT)/5_2_route.odb: $(STAMPS)/route
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=5_2_route FLOW_INPUT=$(OUT)/5_1_grt.odb FLOW_CLOCK_TREE=1 \
+	  FLOW_SCRIPTS="$(ROUTE_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/5_2_route.log)
+
+$(OUT)/6_final.odb: $(STAMPS)/final
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=6_final FLOW_INPUT=$(OUT)/5_2_route.odb FLOW_CLOCK_TREE=1 \
+	  FLOW_SCRIPTS="$(FINISH_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/6_final.log)
+
+$(OUT)/2_floorplan.def: $(OUT)/2_floorplan.odb ;
+$(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb ;
+$(OUT)/6_final.def $(OUT)/6_final.gds: $(OUT)/6_final.odb ;
+
+$(OUT)/reports/3_place.check.rpt: $(STAMPS)/check-place
+	$(call run_logged,env $(STAGE_ENV) FLOW_INPUT=$(OUT)/3_place.odb CHECK_REPORT=$@ \
+	  laypnr -threads $(THREADS) -exit flow/check_place.tcl,$(LOGS)/3_place.check.log)
+
+# ============================================================================
+# Equivalence (gatesyn ref, eqcheck)
+# ============================================================================
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. The scan
+# outputs are taken off both sides and scan_en is held at 0.
+EQUIV_DIR = $$(realpath -m $(OUT))/equivalence
+
+$(OUT)/equivalence/pass: $(STAMPS)/equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
+	gatesyn ref --top $(BLOCK) $$($(PYTHON) -c 'import json; d = json.load(open("$(SETUP)/setup.json")); \
+	  print(" ".join("--lib " + p for p in d["libs"]["slow"] + d["macro_libs"]))') \
+	  $(if $(LANES),-G LANES=$(LANES)) --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(LOGS)/eqcheck_ref.log 2>&1 || { tail $(LOGS)/eqcheck_ref.log; exit 1; }
+	$(PYTHON) flow/strip_ports.py $(OUT)/3_place.v $(EQUIV_DIR)/in/net.v --top $(BLOCK) --port scan_out
+	cp -r $(OUT)/1_stages $(EQUIV_DIR)/in/stages
+	$(PYTHON) tools/equivalence_job.py --setup $(SETUP)/setup.json --top $(BLOCK) --clock core_clk --clock reg_clk \
+	  --constant scan_en=0 --threads $(THREADS) --wall 1800 > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(EQUIV_DIR)/run.log
+	touch $@
