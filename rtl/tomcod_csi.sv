@@ -1,7 +1,9 @@
 // ============================================================================
 // tomcod_csi.sv : multi-TRP joint-transmission CSI search engine
 // ============================================================================
-module tomcod_csi (
+module tomcod_csi #(
+  parameter int LANES = 3
+) (
   input  logic         core_clk,
   input  logic         reg_clk,
   input  logic         core_rst_n,
@@ -44,7 +46,6 @@ module tomcod_csi (
   output logic [15:0]  scan_out
 );
 
-  localparam int LANES        = 3;
   localparam int LANE_LATENCY = 47;
 
   // ==========================================================================

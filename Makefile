@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : flow, checks and sign-off of Tomcod-CSI
+# ============================================================================
+BLOCK   := tomcod_csi
+BUILD   := build
+OUT     ?= $(BUILD)/$(BLOCK)
+STAMPS  := $(OUT)/stamps
+SETUP   := $(BUILD)/setup
+THREADS ?= 4
+PYTHON  ?= python3
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CONFIG       ?= signoff/$(BLOCK).toml
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null | head -1)
+
+DESIGN   ?= design.json
+RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FUNC_SDC := constraints/$(BLOCK).func.sdc
+SDC      := $(wildcard constraints/*.sdc)
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# Block scripts of each stage, in the order they run
+FLOORPLAN_TCL ?= flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/scan/swap.tcl flow/$(BLOCK)/pdn.tcl
+PLACE_TCL     ?= flow/$(BLOCK)/place.tcl
+CTS_TCL       ?= flow/$(BLOCK)/clock.tcl
+ROUTE_TCL     ?= flow/$(BLOCK)/route.tcl
+FINISH_TCL    ?= flow/$(BLOCK)/finish.tcl
+SCAN_TCL      ?= $(wildcard flow/scan/*.tcl)
+CHECK_FLOORPLAN ?= flow/check_floorplan.py
+
+# The RTL's own LANES stands unless one is given here.
+LANES ?=
+
+.DELETE_ON_ERROR:
+.PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
+        bench ci signoff synth-lanes clean FORCE
+
+all: place
+
+include tools/flow.mk
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the hash of its stage's input files and settings, and is
+# rewritten only when that hash changes, so a stage redoes on content and
+# never on dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(SETUP)/stamp: FORCE
+	$(call stamp,flow/gen_setup.py $(wildcard $(PLATFORM_DIR)/lib/NLDM/*) $(wildcard $(PLATFORM_DIR)/lef/*.lef) \
+	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PLATFORM_DIR))
+
+$(STAMPS)/synth: $(SETUP)/setup.tcl FORCE
+	$(call stamp,tools/synth.tcl $(RTL) $(SDC) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(SYNTH_VERSION) LANES=$(LANES))
+
+$(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
+	$(call stamp,$(OUT)/1_synth.v $(SDC) $(FLOW_LIB) $(FLOORPLAN_TCL) $(SCAN_TCL) \
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
+	$(call stamp,$(OUT)/2_floorplan.odb $(SDC) $(FLOW_LIB) $(PLACE_TCL) $(SCAN_TCL) \
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/cts: $(OUT)/3_place.odb FORCE
+	$(call stamp,$(OUT)/3_place.odb $(SDC) $(FLOW_LIB) $(CTS_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
+	$(call stamp,$(OUT)/4_cts.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/route: $(OUT)/5_1_grt.odb FORCE
+	$(call stamp,$(OUT)/5_1_grt.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/final: $(OUT)/5_2_route.odb FORCE
+	$(call stamp,$(OUT)/5_2_route.odb $(SDC) $(FLOW_LIB) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py \
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(STAMPS)/check-place: $(OUT)/3_place.odb FORCE
+	$(call stamp,$(OUT)/3_place.odb $(SDC) flow/check_place.tcl $(FLOW_LIB) $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
+
+$(STAMPS)/equivalence: $(OUT)/3_place.v FORCE
+	$(call stamp,$(OUT)/3_place.v $(OUT)/1_synth.v $(RTL) flow/strip_ports.py tools/equivalence_job.py \
+	  $(SETUP)/setup.json,$(EQUIV_VERSION) LANES=$(LANES))
+
+$(STAMPS)/early: $(OUT)/3_place.def FORCE
+	$(call stamp,$(OUT)/3_place.def $(SDC) $(CONFIG) signoff/$(BLOCK).limits.toml $(DESIGN),$(SIGNOFF_VERSION))
+
+# ============================================================================
+# Stages
+# ============================================================================
+setup: $(SETUP)/setup.tcl
+
+$(SETUP)/setup.tcl: $(SETUP)/stamp
+	$(PYTHON) flow/gen_setup.py --platform $(PLATFORM_DIR) --out $(SETUP)
+
+synth: $(OUT)/1_synth.v
+
+floorplan: $(OUT)/2_floorplan.odb
+
+place: check-place
+
+cts: $(OUT)/4_cts.odb
+
+grt: $(OUT)/5_1_grt.odb
+
+route: $(OUT)/5_2_route.odb
+
+final: $(OUT)/6_final.odb
+
+check-place: $(OUT)/reports/3_place.check.rpt
+
+equivalence: $(OUT)/equivalence/pass
+
+# ============================================================================
+# Checks
+# ============================================================================
+early: $(OUT)/early.pass
+
+$(OUT)/early.pass: $(STAMPS)/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(OUT)/3_place.def
+	touch $@
+
+check-floorplan: $(OUT)/3_place.def
+	$(PYTHON) $(CHECK_FLOORPLAN) $(OUT)/3_place.def --setup $(SETUP)/setup.json --stage place
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Every step runs even when an earlier one fails, so that one landing shows
+# all that is broken; the last line counts the steps.
+CI_STEPS := bench place equivalence early check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; step_start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "==== $$step $$result in $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	echo "==== ci took $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(OUT) $(SETUP)
+
+FORCE:

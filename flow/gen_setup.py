@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_setup.py : technology set-up from the installed ASAP7 platform
+# ============================================================================
+import argparse
+import fnmatch
+import gzip
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+# ============================================================================
+# Kit files
+# ============================================================================
+FLAVOURS = ["L", "R", "SL"]
+FLAVOUR_BASIS = ("LVT is the base threshold and leads every list; RVT is free for paths with slack, "
+                 "for leakage; SLVT is read so that closure can free single cells, and is barred below")
+LIB_GROUPS = [
+    ("AO", "211120", True),
+    ("INVBUF", "220122", True),
+    ("OA", "211120", True),
+    ("SEQ", "220123", False),
+    ("SIMPLE", "211120", True),
+]
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MACROS = ["fakeram_256x64", "fakeram7_128x64", "fakeram7_2048x39", "fakeram7_64x21"]
+
+# ============================================================================
+# Cell lists, each with its basis
+# ============================================================================
+DONT_USE = [
+    ("*_ASAP7_75t_SL",
+     "SLVT is capped at 28% of instances; no SLVT cell is freed until closure shows a path that needs it"),
+    ("DFFHQx4_ASAP7_75t_*",
+     "no scan twin with a Q output, so scan insertion could not replace it"),
+    ("DFFLQx4_ASAP7_75t_*",
+     "no scan twin with a Q output"),
+    ("DFFASRHQNx1_ASAP7_75t_*",
+     "no scan twin, and the design has no asynchronous set or clear"),
+    ("*xp33_ASAP7_75t_*",
+     "a third of the x1 drive; their Liberty tables end at 23 fF against 46 fF for x1, so repair would replace them on any loaded net"),
+    ("*xp25_ASAP7_75t_*",
+     "four-input stacks at the xp33 drive, as above"),
+    ("*xp2_ASAP7_75t_*",
+     "five-input stacks at the xp33 drive, as above"),
+    ("*x1p*_ASAP7_75t_*",
+     "barred by the platform's own list; x1 and x2 of each function remain"),
+]
+
+# Cells that the platform's own list bars and this set-up leaves free
+FREED = [
+    ("*xp5_ASAP7_75t_* *xp67_ASAP7_75t_*",
+     "the platform bars every *xp* cell to ease congestion; the core is sized by the covariance store, and at "
+     "LANES = 3 freeing these took synthesis from 23,222 to 22,450 um2 and its estimated miss from 44 to 20 ps, "
+     "and gives hold repair the HB delay cells"),
+]
+
+SYNTHESIS_DONT_USE = [
+    ("SDF*_ASAP7_75t_*", "scan flops are put in by scan insertion after the floorplan"),
+    ("DHL*_ASAP7_75t_*", "no latch in the design; lockup latches are put in with the chains"),
+    ("DLL*_ASAP7_75t_*", "no latch in the design; lockup latches are put in with the chains"),
+]
+
+CLOCK_BUFFERS = [
+    ("BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L",
+     "LVT x8 to x16; an LVT BUFx12 tree on M5 gave about 300 ps of insertion at 52,000 cells on this kit"),
+]
+CLOCK_INVERTERS = [
+    ("INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L",
+     "LVT x8 to x13, the strongest plain inverters below x16"),
+]
+CLOCK_ROOT = ("BUFx16f_ASAP7_75t_L", "strongest clock buffer of the list, at the southwest corner")
+
+HOLD_CELLS = [
+    ("BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L",
+     "fakeram inputs need about 50 ps of hold at every corner, and hold repair on this kit used half the buffers "
+     "once the HB delay cells were free"),
+]
+TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H", "LVT, the base threshold")
+TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L", "LVT, the base threshold")
+TAP_CELL = ("TAPCELL_ASAP7_75t_L", "the platform's tap and end cap cell, LVT")
+TAP_DISTANCE = (25, "the platform's tap pitch, inside sign-off's 30 um rule")
+FILLERS = [
+    ("FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L "
+     "DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L",
+     "the platform's LVT fill and decap cells"),
+]
+
+ROUTING = {
+    "signal": (["M2", "M7"], "signals on M2 to M7, M8 and M9 for supply only"),
+    "clock": (["M5", "M7"], "clock wires on M5 and above, where M5 has 19 ohm/um against 51 in the platform's estimate"),
+}
+SITE = "asap7sc7p5t"
+
+# Stage margins in ps. Each covers the WNS drift from its stage to sign-off.
+MARGINS = [
+    ("place", 40, 0, "not measured yet; no hold repair before the clock tree"),
+    ("cts", 25, 15, "not measured yet"),
+    ("grt", 15, 10, "not measured yet"),
+    ("drt", 0, 5, "not measured yet"),
+]
+
+
+# ============================================================================
+# Kit readers
+# ============================================================================
+def read_cells(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as stream:
+        return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", stream.read(), re.M)
+
+
+def lib_path(lib_dir, group, stamp, packed, flavour, corner):
+    name = f"asap7sc7p5t_{group}_{flavour}VT_{corner}_nldm_{stamp}.lib" + (".gz" if packed else "")
+    path = lib_dir / name
+    if not path.is_file():
+        sys.exit(f"gen_setup: missing Liberty {path}")
+    return path
+
+
+def read_platform_rc(platform):
+    lines = []
+    for line in (platform / "setRC.tcl").read_text().splitlines():
+        line = line.strip()
+        if line.startswith("set_layer_rc") or line.startswith("set_wire_rc"):
+            lines.append(line)
+    if not any("-layer M7" in line for line in lines):
+        sys.exit("gen_setup: setRC.tcl has no set_layer_rc for M7")
+    return lines
+
+
+def read_rule_resistance(platform, level):
+    text = (platform / "rcx_patterns.rules").read_text().splitlines()
+    for index, line in enumerate(text):
+        if line.strip() == f"Metal {level} RESOVER 0":
+            fields = text[index + 2].split()
+            return float(fields[3])
+    sys.exit(f"gen_setup: no resistance for Metal {level} in rcx_patterns.rules")
+
+
+def check_pattern(pattern, cells, where):
+    if not any(fnmatch.fnmatchcase(cell, pattern) for cell in cells):
+        sys.exit(f"gen_setup: {where} '{pattern}' matches no cell of the kit")
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--out", default="build/setup")
+    args = parser.parse_args()
+
+    platform = Path(args.platform or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
+    lib_dir = platform / "lib" / "NLDM"
+    lef_dir = platform / "lef"
+    if not lib_dir.is_dir():
+        sys.exit(f"gen_setup: no platform at {platform}")
+
+    libs = {}
+    cells = []
+    for role, corner in CORNERS.items():
+        libs[role] = []
+        for flavour in FLAVOURS:
+            for group, stamp, packed in LIB_GROUPS:
+                path = lib_path(lib_dir, group, stamp, packed, flavour, corner)
+                libs[role].append(str(path))
+                if role == "slow":
+                    cells += read_cells(path)
+    macro_libs = []
+    macro_lefs = []
+    for macro in MACROS:
+        for path in (lib_dir / f"{macro}.lib", lef_dir / f"{macro}.lef"):
+            if not path.is_file():
+                sys.exit(f"gen_setup: missing macro view {path}")
+        macro_libs.append(str(lib_dir / f"{macro}.lib"))
+        macro_lefs.append(str(lef_dir / f"{macro}.lef"))
+    tech_lef = lef_dir / "asap7_tech_1x_201209.lef"
+    cell_lefs = [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAVOURS]
+    gds = [platform / "gds" / f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in FLAVOURS]
+    for path in [tech_lef, *cell_lefs, *gds, platform / "openRoad" / "make_tracks.tcl"]:
+        if not path.is_file():
+            sys.exit(f"gen_setup: missing kit file {path}")
+
+    for pattern, _ in DONT_USE + SYNTHESIS_DONT_USE:
+        check_pattern(pattern, cells, "don't-use pattern")
+    named = [CLOCK_ROOT[0], TIE_HIGH[0], TIE_LOW[0]]
+    for group in CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_CELLS:
+        named += group[0].split()
+    lef_cells = set()
+    for lef in cell_lefs:
+        lef_cells.update(re.findall(r"^MACRO\s+(\S+)", lef.read_text(), re.M))
+    for cell in named:
+        if cell not in cells:
+            sys.exit(f"gen_setup: {cell} is not in the kit's Liberty")
+        for pattern, _ in DONT_USE:
+            if fnmatch.fnmatchcase(cell, pattern):
+                sys.exit(f"gen_setup: {cell} is named in a list but barred by '{pattern}'")
+    for cell in [TAP_CELL[0], *FILLERS[0][0].split()]:
+        if cell not in lef_cells:
+            sys.exit(f"gen_setup: {cell} is not in the kit's LEF")
+
+    rc_lines = read_platform_rc(platform)
+    upper = {level: read_rule_resistance(platform, level) for level in (8, 9)}
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    banner = "# " + "=" * 76 + "\n"
+
+    # layer_rc.tcl
+    rc = [banner + "# layer_rc.tcl : pre-route wire values of the ASAP7 layers\n" + banner,
+          f"# Generated by flow/gen_setup.py from {platform}; do not edit.\n",
+          "# basis: platform default, to be fitted against sign-off extraction\n"]
+    rc += [line + "\n" for line in rc_lines if line.startswith("set_layer_rc")]
+    rc.append("\n# M8 and M9 carry supply only; basis: the kit's extraction rules at minimum width\n")
+    for level, value in upper.items():
+        rc.append(f"set_layer_rc -layer M{level} -resistance {value:.5E} -capacitance 1e-10\n")
+    rc.append("\n# Signal wire estimate; basis: platform default, to be fitted against sign-off extraction\n")
+    rc += [line + "\n" for line in rc_lines if line.startswith("set_wire_rc -signal")]
+    rc.append("\n# Clock wires run on M5 and above under a wide-spacing rule; basis: M5's layer values\n")
+    rc.append("set_wire_rc -clock -layer M5\n")
+    (out / "layer_rc.tcl").write_text("".join(rc))
+
+    # setup.tcl
+    text = [banner + "# setup.tcl : ASAP7 technology set-up of the flow\n" + banner,
+            f"# Generated by flow/gen_setup.py from {platform}; do not edit.\n\n"]
+
+    def put(key, value, basis=None):
+        if basis:
+            text.append(f"# basis: {basis}\n")
+        text.append(f"set ::setup({key}) {value}\n")
+
+    text.append(banner + "# Kit files\n" + banner)
+    put("platform", tcl_list([str(platform)]))
+    put("tech_lef", str(tech_lef))
+    put("cell_lefs", tcl_list(str(path) for path in cell_lefs))
+    put("macro_lefs", tcl_list(macro_lefs))
+    put("gds", tcl_list(str(path) for path in gds))
+    put("tracks", str(platform / "openRoad" / "make_tracks.tcl"))
+    put("layer_rc", str(out / "layer_rc.tcl"))
+    put("extraction_rules", str(platform / "rcx_patterns.rules"))
+    put("site", SITE)
+    put("flavours", tcl_list(FLAVOURS), FLAVOUR_BASIS)
+    for role, paths in libs.items():
+        put(f"libs,{role}", tcl_list(paths),
+            "cells first, since the first file sets the time unit (ps)" if role == "slow" else None)
+    put("macro_libs", tcl_list(macro_libs), "typical view only; the SDC derates these macros by 10%")
+    put("macros", tcl_list(MACROS))
+
+    text.append("\n" + banner + "# Cell lists\n" + banner)
+    for pattern, basis in DONT_USE:
+        text.append(f"# {pattern}: {basis}\n")
+    put("dont_use", tcl_list(pattern for pattern, _ in DONT_USE))
+    for patterns, basis in FREED:
+        text.append(f"# free although the platform bars them, {patterns}: {basis}\n")
+    for pattern, basis in SYNTHESIS_DONT_USE:
+        text.append(f"# {pattern}: {basis}\n")
+    put("dont_use,synthesis", tcl_list(pattern for pattern, _ in SYNTHESIS_DONT_USE))
+    put("clock_buffers", tcl_list(CLOCK_BUFFERS[0][0].split()), CLOCK_BUFFERS[0][1])
+    put("clock_inverters", tcl_list(CLOCK_INVERTERS[0][0].split()), CLOCK_INVERTERS[0][1])
+    put("clock_root", CLOCK_ROOT[0], CLOCK_ROOT[1])
+    put("hold_cells", tcl_list(HOLD_CELLS[0][0].split()), HOLD_CELLS[0][1])
+    put("tie_high", tcl_list(TIE_HIGH[:2]), TIE_HIGH[2])
+    put("tie_low", tcl_list(TIE_LOW[:2]), TIE_LOW[2])
+    put("tap_cell", TAP_CELL[0], TAP_CELL[1])
+    put("tap_distance", TAP_DISTANCE[0], TAP_DISTANCE[1])
+    put("fillers", tcl_list(FILLERS[0][0].split()), FILLERS[0][1])
+
+    text.append("\n" + banner + "# Routing layers\n" + banner)
+    for kind, (layers, basis) in ROUTING.items():
+        put(f"layers,{kind}", "-".join(layers), basis)
+
+    text.append("\n" + banner + "# Stage margins (ps)\n" + banner)
+    text.append("#                       setup  hold\n")
+    for stage, setup, hold, basis in MARGINS:
+        text.append(f"# basis: {basis}\n")
+        pad = " " * (8 - len(stage))
+        text.append(f"set ::setup(margin,{stage}){pad}{{{setup:4d}  {hold:4d}}}\n")
+    (out / "setup.tcl").write_text("".join(text))
+
+    # setup.json, for the project's own checks
+    data = {
+        "platform": str(platform), "tech_lef": str(tech_lef),
+        "cell_lefs": [str(path) for path in cell_lefs], "macro_lefs": macro_lefs,
+        "libs": libs, "macro_libs": macro_libs, "macros": MACROS,
+        "dont_use": [pattern for pattern, _ in DONT_USE],
+        "dont_use_synthesis": [pattern for pattern, _ in SYNTHESIS_DONT_USE],
+        "clock_buffers": CLOCK_BUFFERS[0][0].split(), "hold_cells": HOLD_CELLS[0][0].split(),
+        "tap_cell": TAP_CELL[0], "tap_distance": TAP_DISTANCE[0],
+        "layers": {kind: layers for kind, (layers, _) in ROUTING.items()},
+        "margins": {stage: {"setup": setup, "hold": hold} for stage, setup, hold, _ in MARGINS},
+    }
+    (out / "setup.json").write_text(json.dumps(data, indent=2) + "\n")
+    print(f"gen_setup: wrote {out}/setup.tcl, layer_rc.tcl and setup.json")
+
+
+if __name__ == "__main__":
+    main()

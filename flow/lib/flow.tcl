@@ -1,0 +1,74 @@
+# ============================================================================
+# flow.tcl : shared procedures of the layout stages
+# ============================================================================
+
+# ============================================================================
+# Technology
+# ============================================================================
+proc flow_read_technology {} {
+  read_lef $::setup(tech_lef)
+  foreach lef [concat $::setup(cell_lefs) $::setup(macro_lefs)] {
+    read_lef $lef
+  }
+  flow_read_libraries
+}
+
+# Slow and fast corners from the start, so that every stage repairs both.
+proc flow_read_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat $::setup(libs,$corner) $::setup(macro_libs)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc flow_set_technology {} {
+  source $::setup(layer_rc)
+  set_dont_use $::setup(dont_use)
+}
+
+# Needs the tracks of the floorplan.
+proc flow_set_routing_layers {} {
+  set_routing_layers -signal $::setup(layers,signal) -clock $::setup(layers,clock)
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+proc flow_read_netlist {netlist} {
+  read_verilog $netlist
+  link_design $::flow(top)
+}
+
+proc flow_read_constraints {} {
+  foreach sdc $::flow(sdc) {
+    read_sdc $sdc
+  }
+}
+
+proc flow_connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+proc flow_save_stage {name} {
+  set base [file join $::flow(out) $name]
+  write_db     $base.odb
+  write_def    $base.def
+  write_verilog $base.v
+}
+
+proc flow_report_stage {name} {
+  set report [file join $::flow(out) reports $name.rpt]
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
+  report_tns      >> $report
+  report_wns      >> $report
+  report_worst_slack -max >> $report
+  report_design_area >> $report
+}
