@@ -1,7 +1,7 @@
 # ============================================================================
 # tomcod_csi.toml : sign-off configuration of the flat block
 # ============================================================================
-include = "signoff/tomcod_csi.limits.toml"
+include = ["signoff/tomcod_csi.limits.toml", "signoff/tomcod_csi.power.toml"]
 design = "design.json"
 
 [files]

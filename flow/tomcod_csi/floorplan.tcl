@@ -191,12 +191,18 @@ place_fixed [lindex $covariance_stores 1] [expr {$wall_x1 - $cov_w}] $core_y0 R0
 
 # Beam banks
 # One column against the east face of the wall, which has no pins, centred
-# on the core height, pins facing east to the lanes.
+# on the core height, pins facing east to the lanes. The banks stand apart
+# because abutted banks put a top pin of one against the bottom
+# pin of the next, which broke M4 spacing at the shared edge. The gap is a
+# whole number of M4 pin steps, so every pin stays on its track, and lies
+# inside the macro halo, so it makes no short row.
 lassign [macro_size [lindex $beam_banks 0]] bank_w bank_h
-set bank_y [expr {$core_y0 + [snap_down [expr {($core_h - 4 * $bank_h) / 2.0}] $pin_step]}]
+set bank_gap [expr {20 * $pin_step}]
+set bank_pitch [expr {$bank_h + $bank_gap}]
+set bank_y [expr {$core_y0 + [snap_down [expr {($core_h - 4 * $bank_pitch) / 2.0}] $pin_step]}]
 foreach bank $beam_banks {
   place_fixed $bank $wall_x1 $bank_y MY
-  set bank_y [expr {$bank_y + $bank_h}]
+  set bank_y [expr {$bank_y + $bank_pitch}]
 }
 
 # Channel stores
