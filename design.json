@@ -57,14 +57,29 @@
       "tb/models/fakeram7_2048x39.sv",
       "tb/models/fakeram7_64x21.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/csi_tb_pkg.sv",
+      "tb/csi_tb_axi.sv",
+      "tb/csi_tb_report.sv",
       "tb/tomcod_csi_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": [
-      "+test=kat"
+    "data": [
+      "tests/cases"
     ],
-    "seconds": 40
+    "plusargs": [
+      "+test=kat",
+      "+test=random +seed=1",
+      "+test=collinear +seed=2",
+      "+test=ties +seed=3",
+      "+test=tensb +seed=4",
+      "+test=mixed +seed=5",
+      "+test=workload",
+      "+test=stalls +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8",
+      "+test=errors +seed=9"
+    ],
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/csi_model.py",
