@@ -92,3 +92,18 @@ $(OUT)/equivalence/pass: $(STAMPS)/equivalence
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(EQUIV_DIR)/run.log
 	touch $@
+
+# ============================================================================
+# Four-state reset simulation (poppy)
+# ============================================================================
+XCHECK_FILES = $(RTL) tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
+               tb/models/fakeram7_2048x39.sv tb/models/fakeram7_64x21.sv \
+               tb/models/ICGx1_ASAP7_75t_L.sv tb/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(OUT)/checks
+	@printf '%s\n' $(XCHECK_FILES) > $(OUT)/checks/xcheck.f
+	poppy sim -f $(OUT)/checks/xcheck.f --top xcheck_tb --seed 1 > $(OUT)/checks/xcheck.log 2>&1 \
+	  || { tail -20 $(OUT)/checks/xcheck.log; exit 1; }
+	@grep -q "^XCHECK PASS" $(OUT)/checks/xcheck.log || { tail -20 $(OUT)/checks/xcheck.log; exit 1; }
+	@grep "^XCHECK" $(OUT)/checks/xcheck.log
