@@ -33,6 +33,7 @@ LANES ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
+        xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
         bench ci signoff synth-lanes clean FORCE
 
 all: place
@@ -130,8 +131,48 @@ check-floorplan: $(OUT)/3_place.def
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
 
+# The project's own checks of the routed layout, each run even when an
+# earlier one fails. stage-margins reads the sign-off report, so it comes
+# after the sign-off run.
+CHECKS_DIR := $(OUT)/checks
+CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift
+
+check-clock-tree: final
+	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/6_final.def --spef $(CHECKS_DIR)/6_final.spef --logs $(CHECKS_DIR)
+
+check-slvt: final
+	$(PYTHON) signoff/checks/slvt_share.py --def $(OUT)/6_final.def
+
+check-utilization: final
+	$(PYTHON) signoff/checks/utilization.py --def $(OUT)/2_floorplan.def --final $(OUT)/6_final.def
+
+check-layer-rc: final
+	$(PYTHON) signoff/checks/layer_rc.py --def $(OUT)/6_final.def --spef $(CHECKS_DIR)/6_final.spef \
+	  --fit $(CHECKS_DIR)/layer_rc_fit.tcl --logs $(CHECKS_DIR)
+
+check-scan-shift: final
+	$(PYTHON) signoff/checks/scan_shift.py --netlist $(OUT)/6_final.v --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+
+check-stage-margins:
+	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff build/signoff/$(BLOCK)/report.json
+
+checks: final
+	@passed=0; failed=0; failures=""; \
+	for step in $(CHECK_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-stage-margins || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

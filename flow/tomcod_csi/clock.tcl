@@ -1,0 +1,286 @@
+# ============================================================================
+# clock.tcl : clock trees, macro clock pins and post-tree repair
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reports_dir [file join $::flow(out) reports]
+file mkdir $reports_dir
+
+# Mean late arrival over the register clock pins of one clock
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock: no timed register clock pin on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+# A fakeram clock pin loads as much as about 50 flops. It is taken off the
+# net before the tree is built, so that the builder neither balances the
+# macros on a tree of their own nor hangs them on a leaf.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $inst $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macro_clocks] macro clock pins taken off the tree"
+if {[llength $macro_clocks] == 0} {
+  error "clock: no macro clock pin found"
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+# Tree wires are estimated on M5 (set_wire_rc -clock in the set-up) and
+# routed on M5 and above under the wide-spacing rule below. The builder's own
+# rule is left off, because repair after the tree can stop on it.
+set clock_ndr clock_wide
+create_ndr -name $clock_ndr -spacing {M5:M7 *2} -width *1
+
+# The skew bound holds a reserve for routing and extraction below the
+# specification's 80 ps.
+set tree_max_skew 50
+clock_tree_synthesis \
+  -root_buf     $::setup(clock_root) \
+  -buf_list     $::setup(clock_buffers) \
+  -max_skew     $tree_max_skew \
+  -apply_ndr    none
+assign_ndr -ndr $clock_ndr -all_clocks
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set core_mean [mean_register_arrival core_clk]
+set reg_mean  [mean_register_arrival reg_clk]
+puts [format "clock: tree built, mean arrival core_clk %.1f ps, reg_clk %.1f ps" $core_mean $reg_mean]
+
+# ============================================================================
+# Register clock delay
+# ============================================================================
+# The reg_clk tree is delayed to the mean arrival of the core_clk tree, so
+# that the synchronous crossings between the two domains need no hold
+# padding. Buffers go in at the root next to the clock port, one at a time
+# while the next one would bring the two means closer.
+set reg_port      [get_ports reg_clk]
+set reg_root_net  [get_nets -of_objects $reg_port]
+set reg_port_term [$block findBTerm reg_clk]
+set reg_port_box  [$reg_port_term getBBox]
+set delay_x [expr {max([$reg_port_box xMin] / double($dbu), 3.0)}]
+set delay_y [expr {max([$reg_port_box yMin] / double($dbu), 3.0)}]
+set delay_cell    [lindex $::setup(clock_buffers) 0]
+set delay_step    16.0
+set delay_count   0
+while {$core_mean - $reg_mean > $delay_step / 2.0 && $delay_count < 16} {
+  insert_buffer -buffer_cell $delay_cell -net [get_full_name $reg_root_net] \
+    -location [list $delay_x $delay_y] -buffer_name reg_clk_delay -net_name reg_clk_delayed
+  incr delay_count
+  estimate_parasitics -placement
+  set previous_mean $reg_mean
+  set reg_mean [mean_register_arrival reg_clk]
+  set delay_step [expr {max($reg_mean - $previous_mean, 1.0)}]
+}
+puts [format "clock: %d delay buffers on reg_clk, mean arrival core_clk %.1f ps, reg_clk %.1f ps" \
+  $delay_count $core_mean $reg_mean]
+
+# ============================================================================
+# Macro clock buffers
+# ============================================================================
+# Each macro clock pin gets a buffer of its own, driven from the net that
+# feeds the leaf buffer nearest to it, so that the macro is clocked at about
+# the time of the flops around it without loading their leaf.
+# Buffers and inverters make the tree; clock gates start branches of their
+# own, which a macro must never hang on, since they stop.
+proc cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {![info exists ::clock_cell_kind($master)]} {
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    if {$lib_cell eq ""} {
+      set ::clock_cell_kind($master) sink
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set ::clock_cell_kind($master) tree
+    } elseif {[get_property $lib_cell is_clock_gate]} {
+      set ::clock_cell_kind($master) gate
+    } else {
+      set ::clock_cell_kind($master) sink
+    }
+  }
+  return $::clock_cell_kind($master)
+}
+
+proc is_tree_cell {inst} {
+  return [expr {[cell_kind $inst] eq "tree"}]
+}
+
+# Inputs of the leaf buffers below a net, through tree buffers only
+proc leaf_inputs {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_tree_cell $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set child [$output getNet]
+        set is_leaf 0
+        foreach load [$child getITerms] {
+          if {[$load isInputSignal] && [cell_kind [$load getInst]] eq "sink"} {
+            set is_leaf 1
+          }
+        }
+        if {$is_leaf} {
+          lappend leaves $iterm
+        }
+        lappend pending $child
+      }
+    }
+  }
+  return $leaves
+}
+
+# Net one level up the tree, or none at the root or at a clock gate
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![is_tree_cell $inst]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# The buffer starts from the net above the nearest leaf buffer, and moves up
+# the tree while that brings the macro nearer the mean register arrival.
+set macro_buffer_cell [lindex $::setup(clock_buffers) 0]
+foreach entry $macro_clocks {
+  lassign $entry inst iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach leaf_input [leaf_inputs $net] {
+    set leaf_box [[$leaf_input getInst] getBBox]
+    set distance [expr {abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf_input
+      set nearest_distance $distance
+    }
+  }
+  set source [expr {$nearest eq "" ? $net : [$nearest getNet]}]
+  $iterm connect $source
+
+  # Outside the macro, beside the pin
+  set macro_box [$inst getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] / double($dbu) - 2.0}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] / double($dbu) + 2.0}]
+  }
+  set macro_pin [$inst getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $macro_pin] \
+    -location [list $buffer_x [expr {$pin_y / double($dbu)}]] \
+    -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
+  set buffer_input ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set buffer_input $input
+        }
+      }
+    }
+  }
+  if {$buffer_input eq ""} {
+    error "clock: no clock buffer found before $macro_pin"
+  }
+
+  estimate_parasitics -placement
+  set best_net   $source
+  set best_error [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - $core_mean)}]
+  set candidate_net [parent_net $source]
+  while {$candidate_net ne ""} {
+    $buffer_input disconnect
+    $buffer_input connect $candidate_net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - $core_mean)}]
+    if {$error >= $best_error} {
+      break
+    }
+    set best_net   $candidate_net
+    set best_error $error
+    set candidate_net [parent_net $candidate_net]
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best_net
+  puts [format "clock: %s clocked from %s, %.1f ps from the mean arrival" \
+    [$inst getName] [$best_net getName] $best_error]
+}
+estimate_parasitics -placement
+assign_ndr -ndr $clock_ndr -all_clocks
+detailed_placement
+
+# ============================================================================
+# Constraints after the tree
+# ============================================================================
+# Port budgets count from the mean clock arrival once the tree stands, so
+# the constraints are read again with the tree flagged.
+set ::clock_tree_built 1
+flow_read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency > $reports_dir/4_cts_latency.rpt
+report_clock_skew    > $reports_dir/4_cts_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair at both corners
+# ============================================================================
+# Both corners are loaded by the flow, so setup is repaired at SS and hold
+# at SS and FF in one pass each.
+lassign $::setup(margin,cts) setup_margin hold_margin
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $reports_dir/4_cts_skew_repaired.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
