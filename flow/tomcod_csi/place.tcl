@@ -63,6 +63,12 @@ source [file join [file dirname [info script]] .. scan stitch.tcl]
 # Legal sites for the new latches and buffers before the estimates
 detailed_placement
 
+# Port buffers
+# Every port that switches gets a buffer of its own at the edge, so that the
+# outside driver and load see one cell and no inner logic.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Electrical repair
 # This also builds the scan_en buffer tree, which drives every scan flop.
 estimate_parasitics -placement
