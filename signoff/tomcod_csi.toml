@@ -4,10 +4,13 @@
 include = ["signoff/tomcod_csi.limits.toml", "signoff/tomcod_csi.power.toml"]
 design = "design.json"
 
+[vars]
+out = "build/tomcod_csi"
+
 [files]
-synth = "build/tomcod_csi/1_synth.v"
-def   = "build/tomcod_csi/6_final.def"
-gds   = "build/tomcod_csi/6_final.gds"
+synth = "$out/1_synth.v"
+def   = "$out/6_final.def"
+gds   = "$out/6_final.gds"
 
 # ============================================================================
 # Macros
