@@ -129,7 +129,7 @@ check-floorplan: $(OUT)/3_place.def
 	$(PYTHON) $(CHECK_FLOORPLAN) $(OUT)/3_place.def --setup $(SETUP)/setup.json --stage place
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # The project's own checks of the routed layout, each run even when an
 # earlier one fails. stage-margins reads the sign-off report, so it comes

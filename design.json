@@ -77,7 +77,8 @@
       "+test=stalls +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=extremes +seed=10"
     ],
     "seconds": 20
   },

@@ -195,6 +195,52 @@ def case_mixed():
     return [low, high], None
 
 
+def diagonal_line_of_sight(rng, l, nsb):
+    # Real antenna gains under the noise level on the beam l precoder's ports
+    ports = port_response(l, rng.randrange(4))
+    return [to_integer([[rng.uniform(0.4, 1.0) * rng.choice((1, -1)) * p for p in ports]
+                        for _ in range(4)])
+            for _ in range(nsb)]
+
+
+def inside_span(rng, snr_a, snr_b, nsb):
+    # A has two layers on receive vectors u1 and u2, and both layers of B lie
+    # in their span
+    u1, u2 = unit_vectors(rng, 2)
+    gain_a = math.sqrt(10 ** (snr_a / 10))
+    gain_b = math.sqrt(10 ** (snr_b / 10))
+    channel_a = []
+    channel_b = []
+    for _ in range(nsb):
+        layers_a = [outer(u, [complex_gauss(rng, 1) for _ in range(4)], gain_a) for u in (u1, u2)]
+        layers_b = []
+        for _ in range(2):
+            c1 = complex_gauss(rng, 1)
+            c2 = complex_gauss(rng, 1)
+            v = [c1 * u1[r] + c2 * u2[r] for r in range(4)]
+            norm = math.sqrt(sum(abs(x) ** 2 for x in v))
+            v = [x / norm for x in v]
+            layers_b.append(outer(v, [complex_gauss(rng, 1) for _ in range(4)], gain_b))
+        channel_a.append(to_integer(add(*layers_a)))
+        channel_b.append(to_integer(add(*layers_b)))
+    return channel_a, channel_b
+
+
+def case_extremes():
+    # First pair: line of sight on the diagonal beams, 3 for A and 5 for B,
+    # with real antenna gains, so ports 1 and 3 have I = +-Q. Their diagonal
+    # beam terms then sum to zero in one of I + Q and I - Q, and both beam
+    # shifts are 0. Second pair: B inside the receive span of A's two layers
+    # at 45 and 40 dB, so S_B of a rank-2 A cancels from thousands to a few
+    # units and rests on the whitening of both layers. Third pair: a Rayleigh
+    # channel at 54 dB, clipped at full scale, which takes beam shift 10.
+    rng = random.Random(1007)
+    diagonal = pair(diagonal_line_of_sight(rng, 3, 2), diagonal_line_of_sight(rng, 5, 2))
+    inside = pair(*inside_span(rng, 45, 40, 3))
+    full = pair([to_integer(rayleigh(rng, 54))], [to_integer(rayleigh(rng, 48))])
+    return [diagonal, inside, full], None
+
+
 CASES = (
     ("kat", case_kat),
     ("random", case_random),
@@ -203,6 +249,7 @@ CASES = (
     ("tensb", case_tensb),
     ("workload", case_workload),
     ("mixed", case_mixed),
+    ("extremes", case_extremes),
 )
 
 

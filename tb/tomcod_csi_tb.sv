@@ -677,6 +677,12 @@ module tomcod_csi_tb;
         u_rpt.ready_pct   = 80;
         u_axi.gap_max     = 2;
       end
+      "extremes": begin
+        ch_bubble_pct     = 25;
+        u_rpt.ready_pct   = 60;
+        u_axi.gap_max     = 3;
+        u_axi.rready_pct  = 70;
+      end
       default: ;
     endcase
     run_reference(0);
@@ -1479,7 +1485,7 @@ module tomcod_csi_tb;
     u_rpt.rng = rng_next(rng ^ 64'h1234_5678_9ABC_DEF0);
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "kat", "random", "collinear", "ties", "tensb":
+      "kat", "random", "collinear", "ties", "tensb", "extremes":
         test_case();
       "mixed":
         test_mixed();
