@@ -111,7 +111,7 @@ Offset   Name         Access  Reset       Fields
 0x000    ID           RO      0x7C51_0000 + LANES
 0x004    CTRL         WO      0           [0] START, [1] ABORT, [2] CLEAR; reads 0
 0x008    CONFIG       RW      0x0000_0001 [3:0] NSB, [11:8] BSA, [15:12] BSB
-0x00C    STATUS       RO      0           [0] RUNNING, [1] BUSY, [3:2] full channel slots
+0x00C    STATUS       RO      0           [0] RUNNING, [1] BUSY, [3:2] FULL (bit 2 + i: slot i full)
 0x010    IRQ_STATUS   RW1C    0           [0] PAIR_DONE, [1] STREAM_ERROR
 0x014    IRQ_ENABLE   RW      0           [1:0] enables of IRQ_STATUS bits
 0x018    PAIR_COUNT   RO      0           [15:0] pairs reported since CLEAR
@@ -129,6 +129,13 @@ reports not yet presented on the report port are discarded. A report that is
 presented stays until accepted. CLEAR sets PAIR_COUNT and ERROR_COUNT to 0.
 PAIR_DONE is set when the fourth report of a pair enters the report buffer.
 BUSY is high while any pair is in a channel slot, projection or the lanes.
+After ABORT it falls once a projection in flight has run to its end (at most
+245 NSB + 40 cycles) and the lanes have drained. FULL bit i is high while
+channel slot i holds a complete pair that projection has not taken. An
+aborted pair is not counted in ERROR_COUNT.
+
+A write takes effect in the register cycle after the later of its AW and W
+handshakes, and a read accepted in that cycle still returns the old value.
 
 5 Requests That Meet
 ====================

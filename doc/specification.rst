@@ -354,3 +354,70 @@ strobes are not given.
 The item tag holds, from bit 15 down: the last item of the pair (1), the rank
 combination (2), the block (4), the first subband (1), the last subband (1),
 the hypothesis number modulo 64 (6), and one spare bit (bit 0, zero).
+
+9 Fixed-Point Accuracy
+======================
+
+The fixed-point score was compared with a double-precision evaluation of the
+formula of section 1 on the bench's cases by ``model/float_error.py``, with
+the results in the following table. Errors are in bits per
+hypothesis-subband, against double precision on the channel (total) and on
+the model's own 8-bit beams (arithmetic alone). Winners counts the reports
+equal to the double-precision winner, and loss is the largest
+double-precision score given up by a reported winner.
+
+==========  =====  ========  ==========  ==========  ==========  ==========  =======  ========
+Case        Pairs  Subbands  Total mean  Total max   Arith mean  Arith max   Winners  Loss
+==========  =====  ========  ==========  ==========  ==========  ==========  =======  ========
+kat         1      1         0.0105      0.0242      0.0007      0.0028      4/4      0.0000
+random      2      2         0.0321      0.2915      0.0044      0.0300      8/8      0.0000
+collinear   2      2         0.8213      3.3655      0.5767      2.5187      7/8      0.5726
+ties        1      1         0.0171      0.0659      0.0049      0.0136      4/4      0.0000
+tensb       1      10        0.0429      0.3187      0.0041      0.0482      2/4      0.1059
+workload    3      6         0.0309      0.2499      0.0042      0.0310      10/12    0.0228
+mixed       2      4         0.0443      1.6306      0.0059      1.0819      7/8      0.0658
+==========  =====  ========  ==========  ==========  ==========  ==========  =======  ========
+
+On ordinary channels the 8-bit beams cause most of the error, and most
+winner disagreements come from beam quantization. On nearly collinear
+channels at 30 to 45 dB the Schur complement cancels, and the arithmetic
+alone can misjudge a hypothesis-subband by up to 2.5 bits. The clamps of
+section 3.6 keep every score at or above \|LA - LB\| there, so the error
+never wraps. The inverse square root of section 3.4 is accurate to about
+2\ :sup:`-13` (1.13 x 10\ :sup:`-4` at worst, always low), and the log2
+table reads low by up to 0.0056 bits.
+
+10 Outline
+==========
+
+The outline is derived from the synthesized design of RTL freeze (LANES = 3,
+94,841 cells, 13,246.9 um2 of standard cells with every flop counted at its
+scan flop's area) and 9,684.8 um2 of macros by their LEF sizes. At the 53%
+starting utilization these need 43,266 um2 of core, which at 1.6:1 with a
+2.16 um core margin is a core 163.6 um tall. That is shorter than the
+covariance store (166.6 um), which stands upright because a 90-degree turn
+would cross its M4 supply stripes with the M5 straps. The core is therefore
+the smallest 1.6:1 rectangle that holds it, 618 rows (166.86 um) by
+269.568 um, in a die of 273.888 x 171.180 um. Its starting utilization is
+51.5%, a miss of the 53% target by 1.5 points that is listed as pending.
+After repair, the clock tree and fill the placed utilization is 53.1%.
+
+The placed design has about 103,000 instances (cells, taps and ties), about
+2.2 times the 48,000 of the requirements. A lane is about 16,500 cells and
+projection about 35,600, so no accepted lane count comes near 48,000, and
+LANES = 2, the nearest, misses the throughput target (32,768 cycles per
+subband). LANES = 3 is the smallest count that meets it.
+
+11 Known Limits
+===============
+
+The following limits of the design are known and not corrected.
+
+- Covariance store B's words 1 and 2 (B's own inverse factors) are written
+  by projection but never read, because the lanes always take point A as
+  the point whose Gram block is inverted. The logic that computes them
+  serves no output.
+- The fixed-point score loses accuracy on nearly collinear channels at high
+  SNR (section 9).
+- The report latency from the last beat of a pair is not specified, so a
+  change of it is not caught by the bench.
