@@ -1,5 +1,5 @@
 # ============================================================================
-# common.py : shared helpers of the project's own checks
+# common.py : common code of the project's own checks
 # ============================================================================
 import os
 import subprocess
