@@ -60,9 +60,10 @@ control_mutants_percent    95.0
 bench_subband_cycles       22,135
 =========================  ============
 
-The record check only needs runs/signoff.csv, which a run with
-``--record`` writes. A second whole run of the same layout with
-``--record`` was started to write it.
+The record check only needs runs/signoff.csv. A second whole run of the
+same layout with ``--record`` wrote it and ended with
+``SIGNOFF OPEN tomcod_csi (not signed off): 27 passed; open: mutants``,
+with the same figures.
 
 4 Own Checks
 ============
