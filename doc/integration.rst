@@ -48,14 +48,14 @@ resets may be released in any order and in any cycle.
 The port budgets are counted from the mean clock arrival at the block's
 registers and are given in the following table.
 
-====================  ============  ===========  =============
-Interface             Clock         Input delay  Output delay
-====================  ============  ===========  =============
-Channel input, report core_clk      360 ps       450 ps
-AXI4-Lite, irq        reg_clk       730 ps       730 ps
-Scan (func mode)      core_clk      360 ps       450 ps
-Every port (shift)    scan_clk      3 ns         3 ns
-====================  ============  ===========  =============
+======================  ============  ===========  =============
+Interface               Clock         Input delay  Output delay
+======================  ============  ===========  =============
+Channel input, report   core_clk      360 ps       450 ps
+AXI4-Lite, irq          reg_clk       730 ps       730 ps
+Scan (func mode)        core_clk      360 ps       450 ps
+Every port (shift)      scan_clk      3 ns         3 ns
+======================  ============  ===========  =============
 
 Inputs are characterized for a BUFx2_ASAP7_75t_L driver and outputs for a
 10 fF load.

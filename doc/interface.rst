@@ -105,18 +105,18 @@ the following table. Address bits [1:0] are ignored. Addresses not listed
 read as zero and ignore writes, with an OKAY response. Writes honour
 ``s_axi_wstrb`` byte by byte.
 
-=======  ===========  ======  ==========  ==================================
-Offset   Name         Access  Reset       Fields
-=======  ===========  ======  ==========  ==================================
+=======  ===========  ======  ====================  ==================================
+Offset   Name         Access  Reset                 Fields
+=======  ===========  ======  ====================  ==================================
 0x000    ID           RO      0x7C51_0000 + LANES
-0x004    CTRL         WO      0           [0] START, [1] ABORT, [2] CLEAR; reads 0
-0x008    CONFIG       RW      0x0000_0001 [3:0] NSB, [11:8] BSA, [15:12] BSB
-0x00C    STATUS       RO      0           [0] RUNNING, [1] BUSY, [3:2] FULL (bit 2 + i: slot i full)
-0x010    IRQ_STATUS   RW1C    0           [0] PAIR_DONE, [1] STREAM_ERROR
-0x014    IRQ_ENABLE   RW      0           [1:0] enables of IRQ_STATUS bits
-0x018    PAIR_COUNT   RO      0           [15:0] pairs reported since CLEAR
-0x01C    ERROR_COUNT  RO      0           [15:0] dropped pairs since CLEAR
-=======  ===========  ======  ==========  ==================================
+0x004    CTRL         WO      0                     [0] START, [1] ABORT, [2] CLEAR; reads 0
+0x008    CONFIG       RW      0x0000_0001           [3:0] NSB, [11:8] BSA, [15:12] BSB
+0x00C    STATUS       RO      0                     [0] RUNNING, [1] BUSY, [3:2] FULL (bit 2 + i: slot i full)
+0x010    IRQ_STATUS   RW1C    0                     [0] PAIR_DONE, [1] STREAM_ERROR
+0x014    IRQ_ENABLE   RW      0                     [1:0] enables of IRQ_STATUS bits
+0x018    PAIR_COUNT   RO      0                     [15:0] pairs reported since CLEAR
+0x01C    ERROR_COUNT  RO      0                     [15:0] dropped pairs since CLEAR
+=======  ===========  ======  ====================  ==================================
 
 A CONFIG write of NSB 0 stores 1, and a value above 10 stores 10. Other
 fields are stored as written. ``irq`` is high while

@@ -200,7 +200,7 @@ The clamps and the score are::
 
 LA is the L of A's precoder and LB that of B's. The lower bound LB - LA holds
 exactly, because each point's own capacity is at least zero, and with it the
-score is at least |LA - LB|, so rounding never makes it negative.
+score is at least the magnitude of LA - LB, so rounding never makes it negative.
 
 3.7 Accumulation and Selection
 ------------------------------
@@ -235,20 +235,20 @@ lanes, and scoring starts only when the report buffer is empty.
 
 The memories and their word layouts are given in the following table.
 
-=================  ===================  ====  ===========================================
-Store              Macro                Count Word and address
-=================  ===================  ====  ===========================================
-Channel store P    fakeram_256x64       2     Address 128 slot + 8 s + 2 r + h; word
-                                              {Q[2h+1], I[2h+1], Q[2h], I[2h]} of
-                                              antenna r, 16 bits each
-Beam bank (P, g)   fakeram7_128x64      4     Address 8 s + l; element r in bits
-                                              [16r+15:16r] as {Q[7:0], I[7:0]}
-Covariance store P fakeram7_2048x39     2     Address 3 (64 s + p) + w; word 0
-                                              {L, s1.x[5:0], s1.m}, word 1
-                                              {l21.re, s2.x[5:0], s2.m}, word 2
-                                              {22'b0, l21.im}
-Accumulator        fakeram7_64x21       1     Address h mod 64; accumulated score
-=================  ===================  ====  ===========================================
+==================  ===================  =====  ===========================================
+Store               Macro                Count  Word and address
+==================  ===================  =====  ===========================================
+Channel store P     fakeram_256x64       2      Address 128 slot + 8 s + 2 r + h; word
+                                                {Q[2h+1], I[2h+1], Q[2h], I[2h]} of
+                                                antenna r, 16 bits each
+Beam bank (P, g)    fakeram7_128x64      4      Address 8 s + l; element r in bits
+                                                [16r+15:16r] as {Q[7:0], I[7:0]}
+Covariance store P  fakeram7_2048x39     2      Address 3 (64 s + p) + w; word 0
+                                                {L, s1.x[5:0], s1.m}, word 1
+                                                {l21.re, s2.x[5:0], s2.m}, word 2
+                                                {22'b0, l21.im}
+Accumulator         fakeram7_64x21       1      Address h mod 64; accumulated score
+==================  ===================  =====  ===========================================
 
 6 Configuration
 ===============
@@ -382,7 +382,7 @@ On ordinary channels the 8-bit beams cause most of the error, and most
 winner disagreements come from beam quantization. On nearly collinear
 channels at 30 to 45 dB the Schur complement cancels, and the arithmetic
 alone can misjudge a hypothesis-subband by up to 2.5 bits. The clamps of
-section 3.6 keep every score at or above \|LA - LB\| there, so the error
+section 3.6 keep every score at or above the magnitude of LA - LB there, so the error
 never wraps. The inverse square root of section 3.4 is accurate to about
 2\ :sup:`-13` (1.13 x 10\ :sup:`-4` at worst, always low), and the log2
 table reads low by up to 0.0056 bits.

@@ -15,22 +15,22 @@ worst slacks at SS (setup) and at SS and FF (hold) with the set-up's
 estimated or extracted wires, unless the row names the sign-off command.
 DRC counts the router's markers. Area is the standard-cell area without the macros (9,685 um2).
 
-===========  =======  ==============  =========  ==========  =========  =========  ======  ==========
-Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC     Area (um2)
-===========  =======  ==============  =========  ==========  =========  =========  ======  ==========
-synth        5c368f8  Synthesis       -40 est.   n/a         n/a        n/a        n/a     12,039
-place        5c368f8  Placement       +53.7      0           -7.2 ideal 0 (trial)  n/a     n/a
-pass1 place  db53f0a  Placement       +53.5      0           n/a        n/a        n/a     14,070
-pass1 cts    db53f0a  Clock tree      +19.1      0           +15.0      n/a        n/a
-pass1 grt    db53f0a  Global route    +28.8      0           +12.6      0          n/a
-pass1 route  db53f0a  Detailed route  +31.4      0           +12.0      0          2
-pass1 sign   db53f0a  Sign-off        met        0           met        0          3
-pass2 place  4d510b5  Placement       +68.1      0           n/a        n/a        n/a     13,953
-pass2 cts    4d510b5  Clock tree      +38.6      0           +15.0      n/a        n/a
-pass2 grt    4d510b5  Global route    +29.0      0           +12.0      0          n/a
-pass2 route  4d510b5  Detailed route  +7.6       0           +11.4      0          0
-pass2 sign   4d510b5  Sign-off        +19.0      0           +9.1       0          0       14,010
-===========  =======  ==============  =========  ==========  =========  =========  ======  ==========
+===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
+Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
+===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
+synth        5c368f8  Synthesis       -40 est.   n/a         n/a         n/a        n/a     12,039
+place        5c368f8  Placement       +53.7      0           -7.2 ideal  0 (trial)  n/a     n/a
+pass1 place  db53f0a  Placement       +53.5      0           n/a         n/a        n/a     14,070
+pass1 cts    db53f0a  Clock tree      +19.1      0           +15.0       n/a        n/a
+pass1 grt    db53f0a  Global route    +28.8      0           +12.6       0          n/a
+pass1 route  db53f0a  Detailed route  +31.4      0           +12.0       0          2
+pass1 sign   db53f0a  Sign-off        met        0           met         0          3
+pass2 place  4d510b5  Placement       +68.1      0           n/a         n/a        n/a     13,953
+pass2 cts    4d510b5  Clock tree      +38.6      0           +15.0       n/a        n/a
+pass2 grt    4d510b5  Global route    +29.0      0           +12.0       0          n/a
+pass2 route  4d510b5  Detailed route  +7.6       0           +11.4       0          0
+pass2 sign   4d510b5  Sign-off        +19.0      0           +9.1        0          0       14,010
+===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
 =========
@@ -41,8 +41,8 @@ table.
 ======================  ==========================================================
 Record                  Run
 ======================  ==========================================================
-synthesis.rst           First synthesis and the cell count of each lane count
-placement.rst           First placement on the designed floorplan
+synthesis.rst           First synthesis and the cell count of each lan e count
+placement.rst           First placement on the designed floorplan  
 first_pass.rst          First routed layout and its whole sign-off run
 second_pass.rst         Port buffers, the fitted layer RC and the second sign-off run
 ======================  ==========================================================
