@@ -65,3 +65,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_subband_cycles"
 max = 22600
+
+# Outline fixed at RTL freeze: the smallest 1.6:1 die whose core holds the
+# 166.6 um covariance store upright (618 rows, 273.888 x 171.180 um). The 53%
+# starting utilization gives a core 163.6 um tall, which cannot hold it.
+[[goal]]
+figure = "die_area_um2"
+max = 46885
