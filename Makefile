@@ -39,6 +39,7 @@ LANES ?=
 all: place
 
 include tools/flow.mk
+include flow/pictures.mk
 
 # ============================================================================
 # Content stamps
