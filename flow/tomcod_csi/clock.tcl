@@ -54,9 +54,9 @@ if {[llength $macro_clocks] == 0} {
 # ============================================================================
 # Tree
 # ============================================================================
-# Tree wires are estimated on M5 (set_wire_rc -clock in the set-up) and
-# routed on M5 and above under the wide-spacing rule below. The builder's own
-# rule is left off, because repair after the tree can stop on it.
+# Tree wires are estimated with the clock nets' fitted values (set_wire_rc
+# -clock in the set-up) and routed under the wide-spacing rule below. The
+# builder's own rule is left off, because repair after the tree can stop on it.
 set clock_ndr clock_wide
 create_ndr -name $clock_ndr -spacing {M5:M7 *2} -width *1
 
