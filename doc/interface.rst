@@ -97,7 +97,60 @@ The report buffer holds four reports. Scoring of a pair starts only when the
 buffer is empty, so a stalled ``rpt_ready`` stops the engine and no report is
 lost or changed.
 
-4 Registers
+4 Report Timing
+===============
+
+The engine runs a fixed schedule, so while ``rpt_ready`` is high the cycle in
+which each report is presented follows from the channel stream alone. A report
+is presented in the first cycle in which ``rpt_valid`` is high with that report
+on ``rpt_data``. Cycles are counted on ``core_clk``. The rule below holds for
+LANES = 3 when every report of the pair and of the pair before it is accepted
+in the cycle in which it is presented, and no ABORT or core reset comes
+between the pair's last beat and its fourth report.
+
+A pair starts in cycle T, the later of k + 3 and j + 1, where k is the cycle
+that accepts its last beat and j the cycle that presents the previous pair's
+fourth report. For the first pair after START, T is k + 3. The report of rank
+combination c (0 to 3) of a pair with N subbands is then presented in cycle::
+
+    T + 244 N + 97 + 16 floor(n / 3) + 4 (n mod 3),    n = 1024 N (c + 1) - 1
+
+Here n is the position of the combination's last hypothesis-subband in the
+pair's scoring stream, whose order the specification gives in section 4. The
+terms come from the steps of the schedule in the following table.
+
+=========================================================  =============================
+Step                                                       Cycles
+=========================================================  =============================
+Last beat accepted to pair start (k to T)                  3
+Previous pair's fourth report to pair start (j to T)       1
+Pair start to first item dealt (projection and hand-over)  244 N + 37
+First item to item n dealt (three lanes, 16-cycle frame)   16 floor(n / 3) + 4 (n mod 3)
+Item dealt to its ``item_valid``                           6
+``item_valid`` to ``score_valid`` (LANE_LATENCY)           47
+``score_valid`` of the last item to ``rpt_valid``          7
+=========================================================  =============================
+
+The resulting latencies for a pair that finds the engine idle, counted from
+k, and the period of pairs that follow back to back (from j of one pair to j
+of the next) are given in the following table.
+
+===  ============  =============  ===========
+N    First report  Fourth report  Pair period
+===  ============  =============  ===========
+1    5,800         22,184         22,182
+2    11,504        44,272         44,270
+3    17,208        66,360         66,358
+4    22,916        88,452         88,450
+5    28,620        110,540        110,538
+6    34,324        132,628        132,626
+7    40,032        154,720        154,718
+8    45,736        176,808        176,806
+9    51,440        198,896        198,894
+10   57,148        220,988        220,986
+===  ============  =============  ===========
+
+5 Registers
 ===========
 
 The registers are 32 bits wide at word-aligned byte addresses, as listed in
@@ -137,7 +190,7 @@ aborted pair is not counted in ERROR_COUNT.
 A write takes effect in the register cycle after the later of its AW and W
 handshakes, and a read accepted in that cycle still returns the old value.
 
-5 Requests That Meet
+6 Requests That Meet
 ====================
 
 Where requests can meet on one register or resource, the outcome is as in
@@ -161,7 +214,7 @@ Channel beat while projection reads the store   Not accepted, ch_ready is low
 rpt_ready low while four reports wait           Scoring of the next pair waits
 ==============================================  ===============================
 
-6 Resets
+7 Resets
 ========
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -24,6 +24,7 @@ module csi_tb_report (
   logic [63:0] expected[$];
   int          accepted   = 0;
   longint      accept_time [int];
+  longint      present_time [int];
   longint      first_valid_time = -1;
   logic [63:0] last_data  = 0;
 
@@ -71,12 +72,14 @@ module csi_tb_report (
   int          low_run    = 0;
   int          release_run = 0;
   bit          reset_seen = 0;
+  longint      head_time  = -1;
 
   always @(posedge sample) begin
     if (!port_rst_n) begin
       low_run++;
       release_run = 0;
       reset_seen = 1;
+      head_time = -1;
     end else begin
       if (low_run > 0)
         release_run = (low_run >= 4) ? 1 : 0;
@@ -99,6 +102,8 @@ module csi_tb_report (
       end
       if (rpt_valid && first_valid_time < 0)
         first_valid_time = longint'(now);
+      if (rpt_valid && head_time < 0)
+        head_time = longint'(now);
       if (rpt_valid && rpt_ready) begin
         if (expected.size() == 0)
           bench_fail($sformatf("unexpected report %h", rpt_data));
@@ -108,6 +113,8 @@ module csi_tb_report (
           void'(expected.pop_front());
         accepted++;
         accept_time[accepted] = longint'(now);
+        present_time[accepted] = head_time;
+        head_time = -1;
         last_data = rpt_data;
       end
     end

@@ -169,6 +169,7 @@ module tomcod_csi_tb;
   longint      lam_read         = 2;
   longint      act_delay        = 0;
   longint      irq_delay        = 0;
+  bit          report_timing    = 0;
 
   function automatic int random_below(input int limit);
     rng = rng_next(rng);
@@ -307,8 +308,9 @@ module tomcod_csi_tb;
     ch_valid = 1'b0;
   endtask
 
-  int pair_first_done = -1;
-  int pair_last_done  = -1;
+  int     pair_first_done = -1;
+  int     pair_last_done  = -1;
+  longint last_beat_time [int];
 
   task automatic send_pair(input int pair, input int slot, output bit ok);
     int beats;
@@ -325,6 +327,7 @@ module tomcod_csi_tb;
       if (k == 0)
         pair_first_done = slot;
     end
+    last_beat_time[slot] = ch_accept_time;
     pair_last_done = slot;
   endtask
 
@@ -464,6 +467,59 @@ module tomcod_csi_tb;
     foreach (plan[i])
       total += pair_nsb(plan[i]);
     return total;
+  endfunction
+
+  // ==========================================================================
+  // Report timing
+  // ==========================================================================
+  // Cycles from a pair's start to the presentation of its report of rank
+  // combination comb, with rpt_ready high. Item n of the stream is dealt
+  // 16 floor(n / 3) + 4 (n mod 3) cycles after the first.
+  function automatic longint report_offset(input int nsb, input int comb);
+    longint item;
+    item = 1024 * longint'(nsb) * longint'(comb + 1) - 1;
+    return 244 * longint'(nsb) + 97 + 16 * (item / 3) + 4 * (item % 3);
+  endfunction
+
+  // Pairs sent from slot first_slot on, in order, whose reports were taken
+  // without back-pressure from report first_report + 1 on. A pair starts 3
+  // cycles after its last beat, or 1 cycle after the previous pair's fourth
+  // report where that is later.
+  function automatic void check_report_timing(input int pairs[$], input int first_slot, input int first_report);
+    longint start;
+    longint expected;
+    longint presented;
+    int     report;
+    for (int i = 0; i < pairs.size(); i++) begin
+      if (!last_beat_time.exists(first_slot + i)) begin
+        bench_fail($sformatf("report timing: no last beat for slot %0d", first_slot + i));
+        return;
+      end
+      start = last_beat_time[first_slot + i] + 3;
+      report = first_report + 4 * i;
+      if (i > 0 && u_rpt.present_time[report] + 1 > start)
+        start = u_rpt.present_time[report] + 1;
+      for (int c = 0; c < 4; c++) begin
+        if (!u_rpt.present_time.exists(report + c + 1)) begin
+          bench_fail($sformatf("report timing: report %0d not accepted", report + c + 1));
+          return;
+        end
+        expected  = start + report_offset(pair_nsb(pairs[i]), c);
+        presented = u_rpt.present_time[report + c + 1];
+        if (presented != u_rpt.accept_time[report + c + 1]) begin
+          bench_fail($sformatf("report timing: report %0d waited for rpt_ready", report + c + 1));
+          return;
+        end
+        if (presented != expected) begin
+          bench_fail($sformatf("report %0d (pair %0d, combination %0d) presented in cycle %0d, expected %0d (%0d after the last beat)",
+                               report + c + 1, pairs[i], c, presented, expected, expected - last_beat_time[first_slot + i]));
+          return;
+        end
+      end
+      $display("pair %0d: reports %0d to %0d cycles after its last beat, as specified",
+               pairs[i], u_rpt.present_time[report + 1] - last_beat_time[first_slot + i],
+               u_rpt.present_time[report + 4] - last_beat_time[first_slot + i]);
+    end
   endfunction
 
   // ==========================================================================
@@ -645,6 +701,8 @@ module tomcod_csi_tb;
     start_core();
     run_plan();
     u_rpt.wait_accepted(4 * plan.size(), 30000 * (plan_subbands() + 2), "case reports");
+    if (report_timing)
+      check_report_timing(plan, 0, 0);
     wait_core(60);
     final_counts(plan.size(), 0, test_name);
     expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h3, "PAIR_DONE alone after the case");
@@ -654,6 +712,8 @@ module tomcod_csi_tb;
   task automatic test_case();
     load_case(test_name);
     case (test_name)
+      "kat":
+        report_timing = 1;
       "random": begin
         ch_bubble_pct     = 30;
         u_rpt.ready_pct   = 70;
@@ -723,6 +783,7 @@ module tomcod_csi_tb;
     $display("pair completions at core cycles %0d %0d %0d (intervals %0d %0d)",
              first, second, third, second - first, third - second);
     $display("FIGURE subband_cycles %0d", figure);
+    check_report_timing(plan, 0, 0);
     wait_core(60);
     final_counts(3, 0, "workload");
     expect_status(4'b0001, "running and idle after the workload");
@@ -1092,6 +1153,7 @@ module tomcod_csi_tb;
     wait_core(500);
     expect_reg(ADDR_STATUS, 32'h3, 32'h3, "RUNNING and BUSY while scoring");
     u_rpt.wait_accepted(4, 40000 * pair_nsb(0), "first register pair");
+    check_report_timing('{0}, 0, 0);
     wait_core(60);
     if (irq_rise_time < 0)
       bench_fail("irq did not rise on PAIR_DONE");
@@ -1369,6 +1431,7 @@ module tomcod_csi_tb;
     final_counts(0, 0, "register reset");
     expect_reg(ADDR_STATUS, 32'h3, 32'h3, "core still running and busy after register reset");
     u_rpt.wait_accepted(4, 40000 * pair_nsb(p1), "pair across a register reset");
+    check_report_timing('{p1}, p1, 0);
     wait_core(60);
     expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h3, "PAIR_DONE after register reset");
     final_counts(1, 0, "after register reset");
