@@ -9,71 +9,336 @@ Tomcod-CSI Integration Notes
 1 Block
 =======
 
-``tomcod_csi`` is one flat hard block with nine SRAM macros, signal routing on
-M2 to M7 and power on M8 and M9. Its ports and registers are given in the
-interface document, and its function, schedule and resets in the
-specification.
+``tomcod_csi`` is one flat hard block of 273.888 x 171.180 um with nine SRAM
+macros. Its signals are routed on M2 to M7 and its supply on M8 and M9. The
+ports and registers are given in the interface document, and the function,
+schedule and resets in the specification.
+
+Every measured figure in these notes comes from run pass2, the whole
+sign-off run and the project's own checks of ``make signoff`` on a clean
+checkout of commit 4d510b5. Each figure stands in one table of these notes,
+so that a later run replaces it there. The SRAM macros have a typical timing view
+only, which the constraints derate by 10%, and their power is the
+requirements' estimate. Every figure that passes through a macro (a path
+into or out of it, the clock arrival at its clock pin, power and IR drop) is
+therefore an estimate, and is marked (est.) in the tables.
 
 2 Clocks
 ========
 
-The block takes two clocks, listed in the following table. Both enter at the
+2.1 Clock Ports
+---------------
+
+The block takes the two clocks in the following table. Both enter at the
 southwest corner.
 
-========  ========  ===============================================================
-Clock     Period    What integration must provide
-========  ========  ===============================================================
+========  ========  ======================================================================
+Port      Period    What integration must provide
+========  ========  ======================================================================
 core_clk  909 ps    The core clock, 1.1 GHz at SS, 0.63 V, 100 C
-reg_clk   1818 ps   core_clk divided by two outside the block, rising edges in
-                    phase with core_clk at the pins, and the clock of the AXI4-Lite
-                    master
-========  ========  ===============================================================
+reg_clk   1818 ps   core_clk divided by two outside the block, with its rising edges in
+                    phase with those of core_clk at the pins, and the clock of the
+                    AXI4-Lite master
+========  ========  ======================================================================
 
-The crossings between the two domains are synchronous and timed, so reg_clk
-must keep its phase to core_clk at the pins. A reg_clk that starts one core
-cycle late breaks every crossing path. In scan shift both ports carry the
-tester's shift clock at 100 MHz.
+The constraints define ``reg_clk`` as a clock generated from the
+``core_clk`` port, divided by two, on its own port. Every crossing between
+the two domains is synchronous and timed on that basis, so ``reg_clk`` must
+keep its phase to ``core_clk`` at the pins. A ``reg_clk`` that starts one
+core cycle late breaks every crossing path, and any skew between the two
+pins adds to the crossing skew of section 2.2. Inside the block the
+``reg_clk`` tree is delayed by buffers at its port to the mean arrival of
+the ``core_clk`` tree.
+
+In scan shift both ports carry the tester's shift clock (section 6).
+
+2.2 Insertion Delay and Skew
+----------------------------
+
+The clock arrivals of run pass2 (commit 4d510b5) at each corner are given in
+the following table, in ps. The rows marked own come from the project's
+clock-tree check on the routed layout, which reads the late arrival at every
+register and macro clock pin with the derates of the constraints. Insertion
+delay is the latest arrival, skew is the latest less the earliest, and the
+crossing skew is the worst launch arrival less capture arrival over every
+register path between the two clocks (negative where the capture clock is
+later). The rows marked sign-off come from the sign-off command's clocks
+check, where the mean is taken over the register clock pins and the port
+register skew over the registers on port paths.
+
+===========================================  =========  =========  =========  =====
+Figure                                       SS         TT         FF         Limit
+===========================================  =========  =========  =========  =====
+core_clk insertion delay, own                308.7 (a)  233.8      191.6      350
+core_clk skew, own                           29.5       22.1       18.5       80
+core_clk mean arrival, own                   290.2      219.6      180.2
+reg_clk insertion delay, own                 282.1      211.9      171.9      420
+reg_clk skew, own                            6.4        6.1        6.1        80
+reg_clk mean arrival, own                    281.0      210.7      170.6
+Crossing skew, own                           -15.9      -16.8      -17.2      80
+core_clk mean arrival, sign-off              276.8      212.4      176.6
+reg_clk mean arrival, sign-off               271.3      203.4      165.2
+core_clk port register skew, sign-off        19.8       15.6       12.5       45.5
+reg_clk port register skew, sign-off         4.5        2.0        1.6        90.9
+Clock skew figure, sign-off                  34.0                             80
+Clock pin slew, sign-off                                30.2                  60
+===========================================  =========  =========  =========  =====
+
+(a) The latest pin at SS is the clock pin of the beam bank macro
+``u_bank_b1.u_macro``, so this figure is an estimate.
+
+The sign-off clock skew figure is the spread of the ``reg_clk`` register
+clock arrivals at SS, where the scan lockup latches of chain 4 arrive last.
 
 3 Resets
 ========
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
-synchronized inside the block by two flip-flops of its own domain. Each must
-stay low for at least 4 cycles of its own clock with that clock running. The
-resets may be released in any order and in any cycle.
+Each clock domain has its own reset input, asynchronous and active low at
+the port, and synchronized in its own domain by a two-stage synchronizer.
+The resets may be released in any order and in any cycle. The following
+table gives the minimum length of each and what it does when it is applied
+alone.
+
+==========  ========  =======================  ===================================  =================================
+Reset       Clock     Minimum asserted length  Applied alone                        Ports held while in reset
+==========  ========  =======================  ===================================  =================================
+core_rst_n  core_clk  4 core_clk cycles        Clears both channel slots,           ``ch_ready`` and ``rpt_valid``
+                      (3,636 ps), with         projection, the lanes, select and    low
+                      core_clk running         the report buffer, and leaves the
+                                               core idle. The registers keep their
+                                               contents, and no command or event
+                                               is created.
+reg_rst_n   reg_clk   4 reg_clk cycles         Returns every register to its reset  ``s_axi_awready``,
+                      (7,272 ps), with         value and clears the AXI4-Lite       ``s_axi_wready``,
+                      reg_clk running          channels. The core goes on with its  ``s_axi_arready``,
+                                               pairs and their latched              ``s_axi_bvalid``,
+                                               configurations, running or idle as   ``s_axi_rvalid`` and ``irq`` low
+                                               it was, and no command or event is
+                                               created.
+==========  ========  =======================  ===================================  =================================
+
+An access that starts in the first cycle after a reset input rises waits
+with its valid high and is accepted once the synchronizer has released the
+logic. The path from each reset pin to its first synchronizer stage is
+bounded to 909 ps from the pin and has no hold check (section 4).
 
 4 Port Budgets
 ==============
 
-The port budgets are counted from the mean clock arrival at the block's
-registers and are given in the following table.
+The port budgets of the specification are given in the following table.
+They count from the mean clock arrival at the block's registers, not from
+the clock pin, so the chip's registers on these interfaces must be balanced
+to that arrival (section 2.2). Inputs are characterized for a
+``BUFx2_ASAP7_75t_L`` driver and outputs for a 10 fF load, and every data
+port has its own buffer at the edge.
 
-======================  ============  ===========  =============
-Interface               Clock         Input delay  Output delay
-======================  ============  ===========  =============
-Channel input, report   core_clk      360 ps       450 ps
-AXI4-Lite, irq          reg_clk       730 ps       730 ps
-Scan (func mode)        core_clk      360 ps       450 ps
-Every port (shift)      scan_clk      3 ns         3 ns
-======================  ============  ===========  =============
+=================  =====  =========  ===============  ============
+Interface          Mode   Clock      Input delay      Output delay
+=================  =====  =========  ===============  ============
+Channel input      func   core_clk   360 ps           450 ps
+Report             func   core_clk   360 ps           450 ps
+AXI4-Lite and irq  func   reg_clk    730 ps           730 ps
+Test ports         func   core_clk   360 ps           450 ps
+Every port         shift  scan_clk   3,000 ps         3,000 ps
+Resets             both              909 ps from the
+                                     pin, no hold
+                                     check
+=================  =====  =========  ===============  ============
 
-Inputs are characterized for a BUFx2_ASAP7_75t_L driver and outputs for a
-10 fF load.
+The worst slacks at the boundary with these budgets applied are given in the
+following table, in ps, from run pass2 (commit 4d510b5). They were found by
+timing the paths from each interface's input ports and to its output ports
+in the sign-off database with the sign-off parasitics and the constraints of
+each mode. Setup is at SS, hold is the worse of SS and FF, which is FF in
+every row, and the worst overall port slacks agree with those of the
+sign-off slack check.
 
-5 Pins
-======
+===================  =====  ===========  ==========  ============  ===========
+Interface            Mode   Input setup  Input hold  Output setup  Output hold
+===================  =====  ===========  ==========  ============  ===========
+Channel input        func   49.9         16.6        93.1          97.1
+Report               func   120.7        27.2        171.5         70.4
+AXI4-Lite            func   525.0        14.3        745.2         55.3
+irq                  func                            804.9         83.1
+Test ports           func   248.9        9.1         93.1          80.9
+Channel input        shift  6,500.7      16.6        6,634.4       97.1
+Report               shift  6,571.4      27.2        6,712.8       70.4
+AXI4-Lite            shift  6,423.4      23.0        6,670.9       46.5
+irq                  shift                           6,730.6       74.3
+Test ports           shift  6,699.7      9.1         6,634.3       80.9
+core_rst_n           both   843.2
+===================  =====  ===========  ==========  ============  ===========
 
-The channel input is on the west edge, the report on the east edge, the
-AXI4-Lite port and irq on the south edge, the scan ports on the north edge,
-and the clocks and resets at the southwest corner.
-
-6 Power
+5 Power
 =======
 
-The block is fed through its M9 straps from the chip's bumps over it, one
-bump per rail every 50 um in each direction. The static IR-drop limit of the
-specification (2.5% per rail) applies to the block alone, so where the chip
-adds its own drop the chip-level limit must be shared between the levels.
-SRAM power is an estimate from the requirements (1.0 mW per 128x64, 1.5 mW per
-256x64, 3.0 mW per 2048x39, 0.5 mW per 64x21) because the macros' views are
-abstract.
+5.1 Supply Pins
+---------------
+
+The block has one supply net of each kind, ``VDD`` and ``VSS``, and no
+other. Its supply pins are its M9 straps, 50 of each net, 1.6 um wide at a
+5.4 um pitch, which run north to south over the whole die height. M8 and M9
+carry supply only, and every macro joins the grid through its M4 supply
+stripes.
+
+5.2 Bump Plan
+-------------
+
+The static IR-drop figure assumes that the chip feeds the block from bumps
+over it, as in the following table. The feed points are written into the
+sign-off configuration by ``flow/power_sources.py`` from the routed DEF.
+
+====  ==========================  ==========================  =====  ===========
+Net   Bump centres x (um)         Bump centres y (um)         Bumps  Feed points
+====  ==========================  ==========================  =====  ===========
+VDD   25, 75, 125, 175, 225       25, 75, 125                 15     180
+VSS   50, 100, 150, 200, 250      50, 100, 150                15     168
+====  ==========================  ==========================  =====  ===========
+
+Each bump is a 16 um pad that feeds only the M9 straps of its own net under
+the pad (two or three straps), at four points along each strap. A grid that
+the chip feeds more sparsely than this, or over other straps, does not have
+the drop given below.
+
+5.3 IR Drop and Power
+---------------------
+
+The static drop and the workload power of run pass2 (commit 4d510b5) are
+given in the following table. The power is that of the final netlist with
+its parasitics at TT in mode func, with switching activity from the
+simulator's run of the bench run ``workload`` (three resource pairs back to
+back) on the final netlist. That run has no cell delays, so glitch power is
+left out. The drop is computed at that power with a 0.70 V supply.
+
+========================  ===========================  =====
+Figure                    Value                        Limit
+========================  ===========================  =====
+Static drop, VDD          10.3 mV, 1.47% (est.)        2.5%
+Static drop, VSS          7.62 mV, 1.09% (est.)        2.5%
+Worst point of both       ``u_accumulator.u_macro``
+Total power               72.5 mW (est.)
+Macros                    41.4 mW (est.)
+Sequential cells          16.2 mW
+Combinational cells       8.3 mW
+Clock network             6.6 mW
+Leakage, included above   1.2 mW
+Length of the workload    121,221 ns
+Energy of the workload    8,790 nJ (est.)
+========================  ===========================  =====
+
+The macro power rests only on the macros' Liberty views and the
+requirements' estimate for each macro (1.0 mW for 128x64, 1.5 mW for 256x64,
+3.0 mW for 2048x39 and 0.5 mW for 64x21).
+
+The 2.5% limit of the specification applies to the block alone. The static
+drops of the chip's grid, package and bumps add to the block's own, so at
+chip level the 2.5% must be shared between the block and the levels above
+it, and each level's share set by chip integration.
+
+6 Scan
+======
+
+The design has full scan with 16 chains of the kit's SDFH scan flops, cut
+by location from west to east, so that chain i takes the i-th sixteenth of
+the die width. Each chain runs south along the west half of its strip and
+back north along the east half, so that it starts and ends at its two pins
+on the north edge. SDFH has only an inverted output, so a chain of odd
+length inverts. Where a chain passes between the ``core_clk`` and
+``reg_clk`` trees it has a lockup latch (``DLLx1``), clocked by the
+launching flop's clock and open while that clock is low. The chains of run
+pass2 (commit 4d510b5) are given in the following table. Pin x is the
+distance of ``scan_in[i]`` and ``scan_out[i]`` from the die's west edge.
+
+=====  ======  =======  ==============  ======================
+Chain  Flops   Inverts  Lockup latches  Pin x (um), in and out
+=====  ======  =======  ==============  ======================
+0      1,035   yes      2               8.076, 9.036
+1      1,036   no       0               25.164, 26.172
+2      1,036   no       0               42.300, 43.308
+3      1,036   no       0               59.436, 60.396
+4      1,035   yes      14              76.524, 77.532
+5      1,036   no       14              93.660, 94.668
+6      1,036   no       2               110.748, 111.756
+7      1,036   no       0               127.884, 128.892
+8      1,035   yes      0               145.020, 145.980
+9      1,036   no       0               162.108, 163.116
+10     1,036   no       0               179.244, 180.252
+11     1,036   no       0               196.380, 197.340
+12     1,035   yes      0               213.468, 214.476
+13     1,036   no       0               230.604, 231.612
+14     1,036   no       0               247.692, 248.700
+15     1,036   no       0               264.828, 265.836
+=====  ======  =======  ==============  ======================
+
+In shift the tester drives one 100 MHz shift clock (``scan_clk``, 10 ns)
+into both ``core_clk`` and ``reg_clk``, and ``scan_en`` is 1, which also
+enables every clock gate through its test input. ``scan_en`` enters at
+the middle of the north edge and drives a buffer tree to every scan flop.
+``scan_out`` is tied low in the RTL and driven by the chains only in the
+layout, so the netlist before scan insertion shows it as 0. The
+project's scan shift check simulated the final netlist of run pass2 through
+every chain and flushed each with the traced length and inversion.
+
+7 Pins, Layers and Keep-Outs
+============================
+
+7.1 Pins
+--------
+
+The ports are placed by interface on the edges in the following table, from
+the layout of run pass2 (commit 4d510b5). Distances run from the die's
+lower left corner. No pin is within 2 um of a corner.
+
+=================  ====================================  ======  =====  =====  =================================
+Interface          Ports                                 Edge    Layer  Count  Span (um)
+=================  ====================================  ======  =====  =====  =================================
+Channel input      ch_valid, ch_ready, ch_data, ch_last  West    M4     131    y 64.8 to 102.3, between the two
+                                                                               channel stores
+Report             rpt_valid, rpt_ready, rpt_data        East    M4     66     y 72.6 to 96.5, north of the
+                                                                               accumulator
+Registers          s_axi_*, irq                          South   M5     107    x 135.1 to 224.7, east of the
+                                                                               covariance stores
+Clocks and resets  core_clk, reg_clk, core_rst_n,        South   M5     4      x 11.0 to 11.8, southwest corner
+                   reg_rst_n
+Test               scan_en, scan_in, scan_out            North   M5     33     Pairs along the edge (section 6)
+Supply             VDD, VSS                              Top     M9     100    Every M9 strap (section 5.1)
+=================  ====================================  ======  =====  =====  =================================
+
+7.2 Layers
+----------
+
+The block uses the layers in the following table. The wire lengths are
+those of the routed layout of run pass2 (commit 4d510b5).
+
+=====  ===========================================  ===============
+Layer  Use                                          Signal wire (um)
+=====  ===========================================  ===============
+M1     Cell pins and supply rails                   0
+M2     Signals, supply rails                        99,674
+M3     Signals                                      160,294
+M4     Signals, macro pins and supply stripes       104,485
+M5     Signals, clock tree, supply straps           72,187
+M6     Signals, clock tree, supply straps           56,397
+M7     Signals, clock tree, supply straps           21,602
+M8     Supply only                                  0
+M9     Supply only, the block's supply pins         0
+=====  ===========================================  ===============
+
+The clock tree is routed on M5 to M7 under a rule of twice the spacing.
+
+7.3 Keep-Outs
+-------------
+
+Every metal layer of the kit up to M9 is used over the whole block, so chip
+wiring must not cross it, and the chip connects to it only at its pins and
+at the M9 straps. Inside the block the core is inset 2.16 um from the die
+edge on every side, and each macro has a 2 um halo in which no cell is
+placed and no row runs. The macros are fixed by the floorplan, with the
+covariance stores flush with the south core edge at about one third of the
+width, the channel stores flush with the west edge and the accumulator flush
+with the east edge.
+
+8 Hand-off Views
+================
+
+The hand-off views are built by ``make views`` and will be listed here.

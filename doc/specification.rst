@@ -355,6 +355,33 @@ The item tag holds, from bit 15 down: the last item of the pair (1), the rank
 combination (2), the block (4), the first subband (1), the last subband (1),
 the hypothesis number modulo 64 (6), and one spare bit (bit 0, zero).
 
+8.4 Clock Gating
+----------------
+
+Projection and the lanes run on gated copies of ``core_clk``, each from its
+own ``csi_clock_gate``. A gated clock gives a rising edge at the end of every
+cycle in which its enable is high and no other edge. The enables are listed
+in the following table, with the cycles named as in the interface document,
+section 4 (T is the pair's start and N its number of subbands).
+
+================  ==================  ================================================
+Clock             Registers           Runs in
+================  ==================  ================================================
+Projection clock  csi_projection      The projection phase, cycles T to T + 244 N + 35
+                                      (take, start, projection and settle), and every
+                                      cycle of the synchronized core reset
+Lane clock        csi_lane (all)      The scoring phase, from the first item dealt to
+                                      the cycle in which the fourth report enters the
+                                      report buffer, and every cycle of the
+                                      synchronized core reset
+================  ==================  ================================================
+
+With ``rpt_ready`` high the scoring phase runs from cycle T + 244 N + 37 to
+the cycle before the pair's fourth report is presented. After an ABORT each
+clock keeps its phase until the projection in flight has finished and the
+lanes have drained, and both then stop. In every other cycle both clocks are
+stopped, so an idle core clocks neither projection nor the lanes.
+
 9 Fixed-Point Accuracy
 ======================
 
@@ -419,5 +446,68 @@ The following limits of the design are known and not corrected.
   serves no output.
 - The fixed-point score loses accuracy on nearly collinear channels at high
   SNR (section 9).
-- The report latency from the last beat of a pair is not specified, so a
-  change of it is not caught by the bench.
+- The clock gating of section 8.4 is not visible at the ports, and the
+  testbench does not reach inside the design, so no test checks it. An
+  enable stuck high would show only in power.
+- The 24-bit saturation of z2 (section 3.6) is never reached. By the
+  Cauchy-Schwarz inequality with \|l21\| <= \|q12\| / q11, the magnitude of
+  every z2j part is at most 2 \|a\ :sub:`A,2`\| \|a\ :sub:`B,j`\|, which is
+  below 2\ :sup:`20` for beam components of at most 127.
+
+12 Known Risks
+==============
+
+The requirements name three risks of the design:
+
+- The core clock must travel from one corner, past the 167 um covariance
+  stores, to the lanes within 350 ps of insertion delay at a 909 ps period.
+- Each beam bank and covariance store feeds every lane, so the macro read
+  paths carry broadcast fanout.
+- The schedule fixes both the 16-cycle lane interval and the accumulation
+  loop.
+
+The design decision taken for each risk, and the figure measured on run
+pass2 (the whole sign-off run and the project's checks on a clean checkout
+of commit 4d510b5), are given in the following table. The clock figures of
+every corner are given in the integration notes, section 2.2.
+
+=========  ==================================================  ========================================
+Risk       Design decision                                     Measured in run pass2 (commit 4d510b5)
+=========  ==================================================  ========================================
+Clock      The core clock enters at the southwest corner       core_clk insertion delay 308.7 ps and
+           and must pass the covariance stores to reach the    skew 29.5 ps at SS, against 350 ps and
+           lanes in the center and east. The tree is the       80 ps. The delay is an estimate, since
+           builder's, from one LVT root buffer at the corner,  its latest pin is a macro clock pin.
+           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 282.1 ps
+           at twice the spacing and a skew bound of 50 ps,     against 420 ps. Crossing skew at most
+           which keeps a reserve for routing. Each macro       17.2 ps, at FF.
+           clock pin has a buffer of its own, and the
+           reg_clk tree is delayed at its port to the mean
+           arrival of the core tree. Skew is measured over
+           every register, gated or not, and every macro
+           clock pin.
+Broadcast  Each beam bank and covariance store feeds all       Worst setup slack from a bank or store
+           three lanes. Every wrapper registers the macro's    read data register to a lane register
+           read data next to the macro, and that register      478.2 ps at SS (u_bank_b0 to lane 2).
+           drives the lanes over one full cycle. Each lane     Worst hold slack 26.3 ps at FF.
+           captures the words it needs into registers of its
+           own, with strobes that the sequencer gives it
+           alone (section 8.3), and its arithmetic starts
+           from that copy.
+Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of csi_select held in
+           lane i is served in cycles 4i to 4i + 2 of each     all 12 bench runs: one score at a time,
+           frame, so the scores reach select 4 cycles apart    scores at least 4 cycles apart, and
+           and never together. The accumulator reads, adds     every update written back 3 cycles
+           and writes back within 5 cycles, and the same       after its read request (5 cycles with
+           entry recurs only 64 hypotheses later, so the       the wrapper). Workload 22,135 cycles
+           loop has no bypass.                                 per subband against 22,600.
+=========  ==================================================  ========================================
+
+The broadcast slacks were found by timing every path from the read data
+registers of the four beam bank and two covariance store wrappers to the
+registers of the three lanes, in the sign-off database of the run with its
+extracted parasitics and the func constraints, at SS and FF. At commit
+4d510b5 the testbench had no check of its own on the lane interval or the
+loop latency. Both were held by the assertions of ``csi_select``, which the
+simulator evaluates in every bench run, and the lane interval shows in the
+workload figure, where the lanes alone would take 21,846 cycles per subband.
