@@ -39,6 +39,7 @@ LANES ?=
 all: place
 
 include tools/flow.mk
+include tools/views.mk
 include flow/pictures.mk
 
 # ============================================================================
@@ -170,6 +171,7 @@ checks: final
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-stage-margins || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

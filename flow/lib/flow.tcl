@@ -70,5 +70,6 @@ proc flow_report_stage {name} {
   report_tns      >> $report
   report_wns      >> $report
   report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
   report_design_area >> $report
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# stage_margins.py : stage setup margins against the drift to sign-off
+# stage_margins.py : stage margins against the drift to sign-off
 # ============================================================================
 import argparse
 import json
@@ -12,6 +12,9 @@ from layout_files import read_setup
 
 NAME = "stage_margins"
 STAGES = [("place", "3_place"), ("cts", "4_cts"), ("grt", "5_1_grt"), ("drt", "5_2_route")]
+# Placement repairs no hold and times ideal clocks, so its hold slack is
+# not compared.
+HOLD_STAGES = ("cts", "grt", "drt")
 SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+|INF|-INF)\s*$", re.M)
 
 
@@ -26,13 +29,15 @@ def stage_slack(report):
 
 
 def signoff_slack(path, corner):
+    """Sign-off's setup slack at the slow corner in func, and its worst hold slack."""
     report = json.loads(need_file(NAME, path).read_text())
     figures = report.get("figures", {})
-    setup = figures.get(f"setup_slack_func_{corner}_ns", figures.get("setup_slack_ns"))
-    hold = figures.get(f"hold_slack_func_{corner}_ns", figures.get("hold_slack_ns"))
-    if setup is None:
-        fail(NAME, f"{path} has no setup slack figure (verdict {report.get('verdict')})")
-    return 1000.0 * setup, None if hold is None else 1000.0 * hold
+    setup = figures.get(f"setup_slack_func_{corner}_ns")
+    hold = figures.get("hold_slack_ns")
+    if setup is None or hold is None:
+        fail(NAME, f"{path} has no setup_slack_func_{corner}_ns or hold_slack_ns figure "
+                   f"(verdict {report.get('verdict')})")
+    return 1000.0 * setup, 1000.0 * hold
 
 
 def main():
@@ -58,12 +63,18 @@ def main():
         setup, hold = stage_slack(Path(args.reports) / f"{report}.rpt")
         drift = setup - final_setup
         margin = float(margins[stage]["setup"])
-        hold_text = "      -"
-        if hold is not None and final_hold is not None:
-            hold_text = f"{hold:7.1f} {hold - final_hold:7.1f} {float(margins[stage]['hold']):7.1f}"
+        hold_text = "      -       -       -"
+        if stage in HOLD_STAGES:
+            if hold is None:
+                fail(NAME, f"{report}.rpt has no 'worst slack min' line")
+            hold_drift = hold - final_hold
+            hold_margin = float(margins[stage]["hold"])
+            hold_text = f"{hold:7.1f} {hold_drift:7.1f} {hold_margin:7.1f}"
+            if hold_drift > hold_margin:
+                misses.append(f"{stage} hold drift {hold_drift:.1f} ps over its {hold_margin:.0f} ps margin")
         print(f"{stage:6} {setup:8.1f} {drift:8.1f} {margin:7.1f}        {hold_text}")
         if drift > margin:
-            misses.append(f"{stage} drift {drift:.1f} ps over its {margin:.0f} ps margin")
+            misses.append(f"{stage} setup drift {drift:.1f} ps over its {margin:.0f} ps margin")
         if worst is None or drift - margin > worst[1] - worst[2]:
             worst = (stage, drift, margin)
     figure = (f"sign-off setup slack {final_setup:.1f} ps; worst stage {worst[0]}, drift {worst[1]:.1f} ps "
