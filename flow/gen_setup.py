@@ -78,6 +78,10 @@ HOLD_CELLS = [
      "fakeram inputs need about 50 ps of hold at every corner, and hold repair on this kit used half the buffers "
      "once the HB delay cells were free"),
 ]
+DELAY_CELLS = ("HB*_ASAP7_75t_L HB*_ASAP7_75t_R",
+               "barred in setup and electrical repair, free in hold repair; in pass 3 setup repair took 748 HB1xp67 "
+               "as buffers, and these weak drivers of 30 to 50 um wires gave the wire estimate's worst optimistic "
+               "paths (up to 67.6 ps)")
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H", "LVT, the base threshold")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L", "LVT, the base threshold")
 TAP_CELL = ("TAPCELL_ASAP7_75t_L", "the platform's tap and end cap cell, LVT")
@@ -96,12 +100,15 @@ SITE = "asap7sc7p5t"
 
 # Stage margins in ps. Each covers the WNS drift from its stage to sign-off.
 MARGINS = [
-    ("place", 40, 0, "setup drift from placement to sign-off measured at 20.5 ps "
-                     "(signoff/checks/stage_margins.py, routed layout of the first full pass); "
-                     "no hold repair before the clock tree"),
-    ("cts", 25, 15, "setup drift from the clock tree to sign-off measured at -5.3 ps (same run)"),
-    ("grt", 15, 10, "setup drift from global route to sign-off measured at -10.7 ps (same run)"),
-    ("drt", 0, 5, "setup drift from detailed route to sign-off measured at -11.9 ps (same run)"),
+    ("place", 45, 0, "setup drift from placement to sign-off 49.1 ps in pass 2 (platform wires times 0.750) and "
+                     "38.1 ps in pass 3 (fitted wires), plus 7 ps; no hold repair before the clock tree"),
+    ("cts", 25, 15, "setup drift from the clock tree 19.6 ps (pass 2) and 13.3 ps (pass 3); hold drift to "
+                    "sign-off's worst hold 5.9 ps (pass 2) and 14.9 ps (pass 3, shift mode at FF, which the flow "
+                    "does not time)"),
+    ("grt", 15, 15, "setup drift from global route 10.0 ps (pass 2) and 0.6 ps (pass 3); hold drift 2.9 and "
+                    "11.3 ps, as above"),
+    ("drt", 0, 15, "setup drift from detailed route -11.3 ps (pass 2) and -5.8 ps (pass 3); hold drift 2.3 and "
+                   "13.6 ps, as above; the margins of the ECO stage"),
 ]
 
 # Pre-route wire values of M2 to M7 and their cuts, fitted by least squares
@@ -127,10 +134,13 @@ VIA_FIT = {"V1": 0.985, "V2": 1.083, "V3": 1.051, "V4": 0.882, "V5": 0.813, "V6"
 # extracted R and C over its routed length, vias included, from the same
 # nets.
 WIRE_FIT = (24.879, 0.1488)
-# Clock nets alike (flow/fit_layer_rc.py --clock, 1,025 nets of the same
-# layouts): under the wide-spacing rule their capacitance is 6% below the
-# signal nets', and they run on M2 to M7 much as signal nets do
-CLOCK_FIT = (26.406, 0.1397)
+# Clock nets (flow/fit_layer_rc.py --clock, 1,025 nets of the same layouts),
+# M5 to M7 weighted by the clock nets' length there. The tree builder sizes
+# the trunks, which run on these layers. The clock nets' mean over every
+# layer (26.4 ohm/um, 0.1397 fF/um, raised by the short leaf stubs on M2 and
+# M3) gave pass 3 a tree of 317 ps and 51 ps skew at SS, against 309 and 30
+# ps before, and a reg_clk delay chain one buffer too long.
+CLOCK_FIT = (13.788, 0.1289)
 
 
 # ============================================================================
@@ -221,6 +231,8 @@ def main():
 
     for pattern, _ in DONT_USE + SYNTHESIS_DONT_USE:
         check_pattern(pattern, cells, "don't-use pattern")
+    for pattern in DELAY_CELLS[0].split():
+        check_pattern(pattern, cells, "delay cell pattern")
     named = [CLOCK_ROOT[0], TIE_HIGH[0], TIE_LOW[0]]
     for group in CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_CELLS:
         named += group[0].split()
@@ -268,7 +280,7 @@ def main():
         rc.append(f"set_layer_rc -layer M{level} -resistance {value:.5E} -capacitance 1e-10\n")
     rc.append("\n# Signal wire estimate; basis: extracted R and C over routed length, vias included, as above\n")
     rc.append(f"set_wire_rc -signal -resistance {WIRE_FIT[0] / 1000:.5E} -capacitance {WIRE_FIT[1]:.5E}\n")
-    rc.append("\n# Clock wire estimate; basis: the clock nets' extracted R and C over routed length, as above\n")
+    rc.append("\n# Clock wire estimate; basis: the clock nets' fitted M5 to M7 values, weighted by their length there\n")
     rc.append(f"set_wire_rc -clock -resistance {CLOCK_FIT[0] / 1000:.5E} -capacitance {CLOCK_FIT[1]:.5E}\n")
     (out / "layer_rc.tcl").write_text("".join(rc))
 
@@ -311,6 +323,7 @@ def main():
     put("clock_inverters", tcl_list(CLOCK_INVERTERS[0][0].split()), CLOCK_INVERTERS[0][1])
     put("clock_root", CLOCK_ROOT[0], CLOCK_ROOT[1])
     put("hold_cells", tcl_list(HOLD_CELLS[0][0].split()), HOLD_CELLS[0][1])
+    put("delay_cells", tcl_list(DELAY_CELLS[0].split()), DELAY_CELLS[1])
     put("tie_high", tcl_list(TIE_HIGH[:2]), TIE_HIGH[2])
     put("tie_low", tcl_list(TIE_LOW[:2]), TIE_LOW[2])
     put("tap_cell", TAP_CELL[0], TAP_CELL[1])

@@ -28,6 +28,18 @@ proc flow_set_technology {} {
   set_dont_use $::setup(dont_use)
 }
 
+# Delay cells serve hold repair alone. Taken as buffers by setup repair they
+# became weak drivers of long wires, where the wire estimate misses most.
+proc flow_repair {setup_margin {hold_margin ""}} {
+  set_dont_use $::setup(delay_cells)
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  if {$hold_margin ne ""} {
+    unset_dont_use $::setup(delay_cells)
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
 # Needs the tracks of the floorplan.
 proc flow_set_routing_layers {} {
   set_routing_layers -signal $::setup(layers,signal) -clock $::setup(layers,clock)

@@ -271,10 +271,7 @@ report_worst_slack -min
 # ============================================================================
 # Both corners are loaded by the flow, so setup is repaired at SS and hold
 # at SS and FF in one pass each.
-lassign $::setup(margin,cts) setup_margin hold_margin
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+flow_repair {*}$::setup(margin,cts)
 detailed_placement
 check_placement
 

@@ -54,11 +54,8 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-lassign $::setup(margin,drt) setup_margin hold_margin
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+flow_repair {*}$::setup(margin,drt)
 
 set locked {}
 set changed 0

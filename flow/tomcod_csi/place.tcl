@@ -69,16 +69,12 @@ detailed_placement
 buffer_ports -inputs -outputs
 detailed_placement
 
-# Electrical repair
-# This also builds the scan_en buffer tree, which drives every scan flop.
+# Electrical and setup repair
+# Electrical repair also builds the scan_en buffer tree, which drives every
+# scan flop. The set-up's placement margin covers the drift from here to
+# sign-off. Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_design
-
-# Setup repair
-# The set-up's placement margin covers the drift from here to sign-off.
-# Hold waits for the clock tree.
-set setup_margin [lindex $::setup(margin,place) 0]
-repair_timing -setup -setup_margin $setup_margin
+flow_repair [lindex $::setup(margin,place) 0]
 
 detailed_placement
 optimize_mirroring

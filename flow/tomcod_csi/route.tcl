@@ -32,11 +32,8 @@ if {$::flow(stage) eq "5_1_grt"} {
   # ==========================================================================
   # Repair on the global routes
   # ==========================================================================
-  lassign $::setup(margin,grt) setup_margin hold_margin
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold  -hold_margin  $hold_margin
+  flow_repair {*}$::setup(margin,grt)
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repaired.rpt

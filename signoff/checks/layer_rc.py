@@ -15,12 +15,15 @@ OPTIMISM_PS = 25.0
 SCALES = [0.50, 0.60, 0.70, 0.80, 0.90, 1.00, 1.10, 1.20, 1.35, 1.50]
 
 
-def compare(reference, estimate):
-    """Mean signed error in percent and the most optimistic path in ps."""
+def compare(reference, estimate, pessimism=False):
+    """Mean signed error in percent and the most optimistic path in ps, and
+    the most pessimistic one if asked."""
     errors = [(new - old) / old for old, new in zip(reference, estimate) if old > 1.0]
     if len(errors) < 0.9 * len(reference):
         fail(NAME, f"only {len(errors)} of {len(reference)} paths have a delay to compare")
     optimism = max(old - new for old, new in zip(reference, estimate))
+    if pessimism:
+        return 100.0 * statistics.fmean(errors), optimism, max(new - old for old, new in zip(reference, estimate))
     return 100.0 * statistics.fmean(errors), optimism
 
 
@@ -97,10 +100,10 @@ def main():
     for (low, low_mean, _), (high, high_mean, _) in zip(table, table[1:]):
         if low_mean <= 0.0 <= high_mean:
             fit = low + (high - low) * (0.0 - low_mean) / (high_mean - low_mean)
-    mean, optimism = next((row[1], row[2]) for row in table if row[0] == 1.00)
+    mean, optimism, pessimism = compare(reference, delays[1.00], pessimism=True)
     figure = (f"set-up values on {len(reference)} endpoints, {args.estimate} estimate: mean path-delay error "
               f"{mean:+.2f}% (limit {MEAN_ERROR_PCT:.0f}%), most optimistic path {optimism:.1f} ps "
-              f"(limit {OPTIMISM_PS:.0f})")
+              f"(limit {OPTIMISM_PS:.0f}), most pessimistic {pessimism:.1f} ps")
     if fit is None:
         fail(NAME, f"{figure}; no fit, the mean error does not cross zero between scales "
                    f"{SCALES[0]} and {SCALES[-1]}")
