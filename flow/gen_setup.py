@@ -61,6 +61,7 @@ SYNTHESIS_DONT_USE = [
     ("SDF*_ASAP7_75t_*", "scan flops are put in by scan insertion after the floorplan"),
     ("DHL*_ASAP7_75t_*", "no latch in the design; lockup latches are put in with the chains"),
     ("DLL*_ASAP7_75t_*", "no latch in the design; lockup latches are put in with the chains"),
+    ("HB*_ASAP7_75t_*", "delay cells serve hold repair alone; synthesis took 128 HB1xp67 as buffers in pass 4"),
 ]
 
 CLOCK_BUFFERS = [
@@ -73,15 +74,20 @@ CLOCK_INVERTERS = [
 ]
 CLOCK_ROOT = ("BUFx16f_ASAP7_75t_L", "strongest clock buffer of the list, at the southwest corner")
 
+# Percent of the cells' 320 ps slew limit that electrical repair keeps in hand
+SLEW_MARGIN = (55, "repair holds estimated slews to 144 ps, about a sixth of the 909 ps period; in passes 3 "
+                   "and 4 the wire estimate's worst optimistic paths passed weak drivers (FAx1 sums, xp5 gates) "
+                   "on 30 to 50 um nets, at 140 to 166 ps estimated and 185 to 217 ps extracted")
 HOLD_CELLS = [
     ("BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L",
      "fakeram inputs need about 50 ps of hold at every corner, and hold repair on this kit used half the buffers "
      "once the HB delay cells were free"),
 ]
 DELAY_CELLS = ("HB*_ASAP7_75t_L HB*_ASAP7_75t_R",
-               "barred in setup and electrical repair, free in hold repair; in pass 3 setup repair took 748 HB1xp67 "
-               "as buffers, and these weak drivers of 30 to 50 um wires gave the wire estimate's worst optimistic "
-               "paths (up to 67.6 ps)")
+               "barred in placement, electrical and setup repair, free in hold repair; in pass 3 setup repair took "
+               "748 HB1xp67 as buffers, and these weak drivers of 30 to 50 um wires gave the wire estimate's worst "
+               "optimistic paths (up to 67.6 ps); in pass 4, with only repair barred, the timing-driven placer "
+               "still left 206")
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H", "LVT, the base threshold")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L", "LVT, the base threshold")
 TAP_CELL = ("TAPCELL_ASAP7_75t_L", "the platform's tap and end cap cell, LVT")
@@ -324,6 +330,7 @@ def main():
     put("clock_root", CLOCK_ROOT[0], CLOCK_ROOT[1])
     put("hold_cells", tcl_list(HOLD_CELLS[0][0].split()), HOLD_CELLS[0][1])
     put("delay_cells", tcl_list(DELAY_CELLS[0].split()), DELAY_CELLS[1])
+    put("slew_margin", SLEW_MARGIN[0], SLEW_MARGIN[1])
     put("tie_high", tcl_list(TIE_HIGH[:2]), TIE_HIGH[2])
     put("tie_low", tcl_list(TIE_LOW[:2]), TIE_LOW[2])
     put("tap_cell", TAP_CELL[0], TAP_CELL[1])

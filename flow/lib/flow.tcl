@@ -23,20 +23,22 @@ proc flow_read_libraries {} {
   }
 }
 
+# Delay cells serve hold repair alone. Taken as buffers by the timing-driven
+# placer and by setup repair they became weak drivers of long wires, where the
+# wire estimate misses most.
 proc flow_set_technology {} {
   source $::setup(layer_rc)
   set_dont_use $::setup(dont_use)
+  set_dont_use $::setup(delay_cells)
 }
 
-# Delay cells serve hold repair alone. Taken as buffers by setup repair they
-# became weak drivers of long wires, where the wire estimate misses most.
 proc flow_repair {setup_margin {hold_margin ""}} {
-  set_dont_use $::setup(delay_cells)
-  repair_design
+  repair_design -slew_margin $::setup(slew_margin)
   repair_timing -setup -setup_margin $setup_margin
   if {$hold_margin ne ""} {
     unset_dont_use $::setup(delay_cells)
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $::setup(delay_cells)
   }
 }
 
