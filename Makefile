@@ -34,7 +34,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench ci signoff synth-lanes clean FORCE
+        bench ci signoff closure-paths synth-lanes clean FORCE
 
 all: place
 
@@ -169,13 +169,19 @@ checks: final
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-stage-margins || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Path tables of the closure record, from the last whole sign-off run
+RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
+closure-paths:
+	$(PYTHON) flow/reports/closure_paths.py --signoff build/signoff/$(BLOCK) --run "$(RUN)" --work $(OUT)/closure_paths
 
 # ============================================================================
 # Continuous integration

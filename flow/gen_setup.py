@@ -106,8 +106,9 @@ SITE = "asap7sc7p5t"
 
 # Stage margins in ps. Each covers the WNS drift from its stage to sign-off.
 MARGINS = [
-    ("place", 45, 0, "setup drift from placement to sign-off 49.1 ps in pass 2 (platform wires times 0.750) and "
-                     "38.1 ps in pass 3 (fitted wires), plus 7 ps; no hold repair before the clock tree"),
+    ("place", 55, 0, "setup drift from placement to sign-off 49.1 ps in pass 2 (platform wires times 0.750), "
+                     "38.1, 26.5 and 43.8 ps in passes 3 to 5 (fitted wires), plus 6 ps over the largest; "
+                     "no hold repair before the clock tree"),
     ("cts", 25, 15, "setup drift from the clock tree 19.6 ps (pass 2) and 13.3 ps (pass 3); hold drift to "
                     "sign-off's worst hold 5.9 ps (pass 2) and 14.9 ps (pass 3, shift mode at FF, which the flow "
                     "does not time)"),
