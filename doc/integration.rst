@@ -341,4 +341,47 @@ with the east edge.
 8 Hand-off Views
 ================
 
-The hand-off views are built by ``make views`` and will be listed here.
+The hand-off views are built into ``build/tomcod_csi/views`` by
+``make views``, which ``make signoff`` runs ahead of the sign-off command. None
+is committed. Each view is listed in the following table with the step that
+makes it. The layout tool's own commands are named in ``tools/README.rst``.
+
+============================  ======================================  ==========================================
+View                          Contents                                Made by
+============================  ======================================  ==========================================
+``tomcod_csi.gds``            The merged layout that sign-off reads   Copy of ``6_final.gds``
+``tomcod_csi.lef``            Block outline 273.888 x 171.18 um,      Abstract writer of the layout tool, with
+                              every signal pin on its edge and        occupied layers bloated
+                              layer, VDD and VSS as the M9 straps,
+                              obstruction over the die on M1 to M9
+``tomcod_csi.func.SS.lib``    Timing model at SS in func: clock to    Timing model writer of the layout tool, one
+``tomcod_csi.func.FF.lib``    output against core_clk and reg_clk,    corner a session, from the extracted
+                              input setup and hold, clock tree        design and the func SDC without
+                              paths, area of the die                  ``set_driving_cell``
+``tomcod_csi.v``              Netlist without taps, fill and decap;   Verilog writer with those cells removed
+                              ties and macros stay
+``tomcod_csi.physical.v``     Netlist of every instance with supply   Verilog writer with supply pins
+                              ports and connections
+``tomcod_csi.SS.spef``,       One extraction with the kit's rules,    OpenROAD's extractor, as sign-off runs it;
+``.TT.spef``, ``.FF.spef``    under each sign-off corner's name       the kit has one set of rules
+``tomcod_csi.func.sdc``,      Self-contained mode constraints in ps,  SDC writer after reading each mode's
+``tomcod_csi.shift.sdc``      with the port delays' reference         committed SDC with the extracted design
+                              registers of this layout
+============================  ======================================  ==========================================
+
+The views check (``signoff/checks/views.py``) then reads every file. It
+checks the LEF size and each pin's edge and layer against the DEF, the
+pins of both netlists and both Liberty models against each other, that
+FF clock-to-output lies below SS on every output, the SPEF's nets against
+the DEF's routed nets, the SDC's clocks and port delays, and that each
+port's worst setup and hold slack in the models is within 2 ps of the flat
+layout's under the same constraints.
+
+The following is not checked on the views. The GDS copy gets no DRC or LVS
+of its own, since sign-off runs them on the same file. The LEF has not been
+read by a router at a higher level. The netlists are not simulated or
+proved equal to the design by a separate run. There is no Liberty model of
+shift mode or of TT. The models' clock-to-output arcs carry no derate, so
+the top must apply the specification's 5% cell and net derate to the block
+as it does to its own cells. The reset bound of 909 ps, which Liberty
+cannot hold, becomes a setup check in the models.

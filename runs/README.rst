@@ -30,6 +30,18 @@ pass2 cts    4d510b5  Clock tree      +38.6      0           +15.0       n/a    
 pass2 grt    4d510b5  Global route    +29.0      0           +12.0       0          n/a
 pass2 route  4d510b5  Detailed route  +7.6       0           +11.4       0          0
 pass2 sign   4d510b5  Sign-off        +19.0      0           +9.1        0          0       14,010
+pass3 place  11d7105  Placement       +62.1      0           n/a         n/a        n/a
+pass3 route  11d7105  Detailed route  +18.2      0           +13.7       0          n/a
+pass3 sign   11d7105  Sign-off part   +24.0      0           +0.1        n/a        n/a
+pass4 place  5d18efd  Placement       +54.8      0           n/a         n/a        n/a
+pass4 route  5d18efd  Detailed route  +21.8      0           +14.0       0          n/a
+pass4 sign   5d18efd  Sign-off part   +28.3      0           +9.6        n/a        n/a
+pass5 place  e733ff1  Placement       +68.1      0           n/a         n/a        n/a
+pass5 route  e733ff1  Detailed route  +18.4      0           +12.9       0          n/a
+pass5 sign   e733ff1  Sign-off part   +24.3      0           +11.6       n/a        n/a
+pass6 place  aad5cff  Placement       +78.2      0           n/a         n/a        n/a
+pass6 route  aad5cff  Detailed route  +23.7      0           +13.3       0          n/a
+pass6 sign   aad5cff  Sign-off part   +30.0      0           +12.2       n/a        n/a
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -45,4 +57,5 @@ synthesis.rst           First synthesis and the cell count of each lan e count
 placement.rst           First placement on the designed floorplan  
 first_pass.rst          First routed layout and its whole sign-off run
 second_pass.rst         Port buffers, the fitted layer RC and the second sign-off run
+third_pass.rst          Wire values fitted by layer, delay cells and slew target, passes 3 to 6
 ======================  ==========================================================
