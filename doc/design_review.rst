@@ -22,7 +22,7 @@ The findings of the first review are given in the following table.
 ===  =====================================================  ========  ===========================================  ==================================================
 No.  Failing case                                           Severity  Fix                                          Covered by
 ===  =====================================================  ========  ===========================================  ==================================================
-1    An internal reg_clk divider can start one              Serious   reg_clk is a port, divided outside and in    Run pass2, sign-off checks slack, sdc and
+1    An internal reg_clk divider can start one              Serious   reg_clk is a port, divided outside and in    Run release, sign-off checks slack, sdc and
      core cycle out of step with the chip's AXI                       phase, and a generated clock of core_clk     constrained in func, which time the AXI4-Lite
      master, leaving 152 ps for a 1,061 ps path                       in the SDC                                   ports against reg_clk generated at its port
 2    Divider reset either stops reg_clk (register           Serious   Divider removed (finding 1); each reset      Bench run resets: both resets released in one
@@ -33,7 +33,7 @@ No.  Failing case                                           Severity  Fix       
 3    A gated register whose enable is low during            Moderate  Every clock gate enable includes its         Four-state reset check (xcheck) and sign-off
      reset keeps its start value                                      domain's reset                               gatesim of every bench run on the synthesized
                                                                                                                    and final netlists from three random starts
-                                                                                                                   and all ones, both in run pass2
+                                                                                                                   and all ones, both in run release
 4    A one-cycle command is sampled twice, or an            Moderate  Commands and events cross as toggles, the    Bench runs registers and resets: PAIR_COUNT,
      event is missed, across the 2:1 crossing                         configuration is latched per pair            ERROR_COUNT and IRQ_STATUS must match the
                                                                                                                    pairs and errors sent, START twice and START
@@ -41,23 +41,23 @@ No.  Failing case                                           Severity  Fix       
                                                                                                                    reset in mid-pair leaves its reports unchanged
 5    Serial projection pushes a subband over                Moderate  Continuous dealing across block and          Bench run workload, FIGURE subband_cycles,
      22,600 cycles                                                    subband boundaries, projection about 250     held to 22,600 by the sign-off goals check
-                                                                      cycles per subband                           (run pass2)
+                                                                      cycles per subband                           (run release)
 6    Schur complement cancels at high SNR and               Moderate  Diagonal and determinant clamps at 1, beams  Bench runs collinear (orthogonal layers at
      rounds negative                                                  shared by G and X, factored inverse with     about 45 dB, B near A) and extremes (B in A's
                                                                       its own exponents                            span at 45 and 40 dB), whose reports must equal
                                                                                                                    the reference model's
-7    Scan ports unconstrained in func, functional           Moderate  Every port has a delay in every mode         Early sign-off in make ci, and run pass2,
+7    Scan ports unconstrained in func, functional           Moderate  Every port has a delay in every mode         Early sign-off in make ci, and run release,
      ports unconstrained in shift                                                                                  check constrained in func and shift
-8    ICG with SE held at 1 leaves registers                 Serious   The flow's SDC leaves scan_en free, only     Run pass2, sign-off check slack, hold in
+8    ICG with SE held at 1 leaves registers                 Serious   The flow's SDC leaves scan_en free, only     Run release, sign-off check slack, hold in
      untimed in shift                                                 sign-off modes set it by case analysis       shift at FF
 9    A hand-built trunk leaves gated branches and           Serious   The tree builder's tree from a root buffer,  The project's clock-tree check on the routed
-     reg_clk unbalanced                                               reg_clk balanced to the core tree's mean     layout of run pass2 (insertion, skew and
+     reg_clk unbalanced                                               reg_clk balanced to the core tree's mean     layout of run release (insertion, skew and
                                                                                                                    crossing skew at SS, TT and FF)
-10   A macro clock pin hung on a leaf slows it              Minor     Macro clock pins on buffers of their own     The project's clock-tree check of run pass2,
+10   A macro clock pin hung on a leaf slows it              Minor     Macro clock pins on buffers of their own     The project's clock-tree check of run release,
      by 10 to 30 ps                                                                                                which counts the nine macro clock pins among
                                                                                                                    the core_clk sinks
 11   Macro area taken from Liberty, not the LEF             Minor     The LEF sizes are used (9,684.8 um2)         The floorplan check in make ci and the
-                                                                                                                   project's utilization check of run pass2, both
+                                                                                                                   project's utilization check of run release, both
                                                                                                                    on LEF footprints
 12   Noise normalized by variance instead of                Minor     Channel estimates arrive whitened, so        Case kat, whose winners and scores the case
      standard deviation                                               V^H V is the SNR                             generator checks against the closed form, and

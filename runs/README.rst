@@ -53,8 +53,8 @@ table.
 ======================  ==========================================================
 Record                  Run
 ======================  ==========================================================
-synthesis.rst           First synthesis and the cell count of each lan e count
-placement.rst           First placement on the designed floorplan  
+synthesis.rst           First synthesis and the cell count of each lane count
+placement.rst           First placement on the designed floorplan
 first_pass.rst          First routed layout and its whole sign-off run
 second_pass.rst         Port buffers, the fitted layer RC and the second sign-off run
 third_pass.rst          Wire values fitted by layer, delay cells and slew target, passes 3 to 6

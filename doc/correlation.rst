@@ -1,0 +1,111 @@
+.. ============================================================================
+.. correlation.rst : wire model correlation and stage margins
+.. ============================================================================
+
+==================================
+Wire Correlation and Stage Margins
+==================================
+
+1 Wire Model
+============
+
+Placement, the clock tree and global routing time the design on estimated
+wires. The estimate takes its resistance and capacitance per um from the
+generated set-up (``build/setup/layer_rc.tcl``, written by
+``flow/gen_setup.py``). Each value is fitted by ``flow/fit_layer_rc.py``,
+which solves, by least squares over every routed net of a layout, the
+net's extracted capacitance and summed resistance against its routed
+length on each layer and its cuts. The layouts of the fit are those of the
+first pass (commit 23266d3) and the second pass (commit 4d510b5), each
+extracted with the kit's rules as sign-off extracts them, 120,261 signal
+nets and 1,025 clock nets in all.
+
+The fitted values are given in the following table, beside the platform's
+own values, which the estimate used before.
+
+======  ==========  ==========  ===============  ===============
+Layer   R (ohm/um)  C (fF/um)   Platform R       Platform C
+======  ==========  ==========  ===============  ===============
+M2      29.718      0.1607      46.231           0.1845
+M3      31.288      0.1402      36.325           0.1540
+M4      18.020      0.1463      20.308           0.1894
+M5      18.989      0.1497      19.301           0.1716
+M6      11.880      0.1576      11.862           0.1761
+M7      12.513      0.1560      12.531           0.1470
+======  ==========  ==========  ===============  ===============
+
+The cuts V1 to V6 fit at 0.71 to 1.08 ohm, where the platform gives 17.2 ohm
+to V1 to V3. The two layouts agree within 0.1% on resistance and within 8%
+on capacitance by layer. The residual of a single net's capacitance has a
+standard deviation of 18%.
+
+Placement's estimate knows neither layers nor cuts. It takes every signal
+net's extracted R and C over its routed length, cuts included: 24.879
+ohm/um and 0.1488 fF/um. The clock estimate takes the clock nets' M5 to M7
+values weighted by their length there, 13.788 ohm/um and 0.1289 fF/um,
+because the tree builder sizes the trunks, which run on these layers.
+
+2 Path-Delay Error
+==================
+
+The layer RC check (``signoff/checks/layer_rc.py``) times the 2,000 worst
+setup endpoints of a routed layout on sign-off's extraction, then the same
+start and end points on placement's estimate, and compares each path's
+delay. It passes at a mean error within 3% and no path more than 25 ps
+optimistic. The errors of each layout are given in the following table.
+The fit's own layouts (passes 1 and 2) were checked with the fitted values
+after the fit. Passes 3 to 6 were built with the fitted values, and the
+release layout, built from a clean checkout of commit 951261f, is
+byte-identical to pass 6's.
+
+======================  ========================  ===========  ===============  ================
+Layout (commit)         Wire values               Mean error   Most optimistic  Most pessimistic
+======================  ========================  ===========  ===============  ================
+Pass 2 (4d510b5)        Platform x 0.750          -0.23%       43.2 ps          21.8 ps
+Pass 1 (23266d3)        Fitted                    +1.19%       14.5 ps          26.1 ps
+Pass 2 (4d510b5)        Fitted                    +1.16%       33.0 ps          43.5 ps
+Pass 3 (11d7105)        Fitted                    +1.05%       67.6 ps          40.3 ps
+Pass 4 (5d18efd)        Fitted, clock trunks      +1.16%       67.5 ps          52.4 ps
+Pass 5 (e733ff1)        As pass 4, slew target    +1.28%       5.6 ps           86.6 ps
+Release (951261f)       As pass 5                 +1.63%       13.5 ps          46.5 ps
+======================  ========================  ===========  ===============  ================
+
+The fit moved the mean error but not the tail. On passes 3 and 4 the most
+optimistic paths passed weak drivers (HB1xp67 delay cells that repair had
+taken as buffers, FAx1 sums, INVx1 and xp5 gates) on two- and three-pin nets
+of 26 to 60 um whose extracted capacitance lies 30 to 50% over the layer
+mean, two standard deviations out. No net detoured, and wires over the
+macros read within 16% of the rest. The tail closed once delay cells were
+kept out of placement and setup repair, and electrical repair held
+estimated slews to 144 ps, 55% under the cells' limit, so that these drivers
+are sized up or buffered.
+
+3 Stage Margins
+===============
+
+Each stage repairs setup and hold to a margin of the set-up, and the stage
+margin check (``signoff/checks/stage_margins.py``) compares it with the
+drift from the stage's worst slack to sign-off's (setup at SS in func, hold
+at its worst over modes and corners). The margins, their basis and the
+drifts of the release run are given in the following table. Sign-off's
+setup slack was +30.0 ps (func, SS) and its worst hold slack +12.2 ps.
+
+=========  ======  ======  ======  ======  ======  ======
+Stage      Setup   Setup   Setup   Hold    Hold    Hold
+           slack   drift   margin  slack   drift   margin
+=========  ======  ======  ======  ======  ======  ======
+Place      +78.2   +48.2   55      n/a     n/a     0
+CTS        +7.1    -22.8   25      +14.9   +2.7    15
+GRT        +28.4   -1.6    15      +15.0   +2.8    15
+DRT        +23.7   -6.2    0       +13.3   +1.1    15
+=========  ======  ======  ======  ======  ======  ======
+
+Slacks and drifts are in ps. Placement times ideal clocks and repairs no
+hold, so its hold is not compared. Its setup margin covers the largest
+placement drift of passes 2 to 6 (49.1 ps) by 6 ps. After the clock tree,
+hold repair put in 1,793 buffers, mostly on scan inputs, and took setup
+from +40.9 to +7.1 ps, which global route's repair recovered. The hold
+margins of 15 ps come from pass 3, where the reg_clk tree ran 14 ps late at
+FF and shift-mode hold at an input port, which the flow does not time, fell
+to +0.1 ps. With the clock estimate fitted to the trunks the drift is under
+3 ps, so these margins hold a reserve of 12 ps.
