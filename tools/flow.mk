@@ -67,6 +67,12 @@ $(OUT)/2_floorplan.def: $(OUT)/2_floorplan.odb ;
 $(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb ;
 $(OUT)/6_final.def $(OUT)/6_final.gds: $(OUT)/6_final.odb ;
 
+$(OUT)/6_1_eco.odb: $(STAMPS)/eco
+	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=6_1_eco FLOW_INPUT=$(OUT)/6_final.odb FLOW_CLOCK_TREE=1 \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_SCRIPTS="$(ECO_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/6_1_eco.log)
+
+$(OUT)/6_1_eco.def $(OUT)/6_1_eco.gds: $(OUT)/6_1_eco.odb ;
+
 $(OUT)/reports/3_place.check.rpt: $(STAMPS)/check-place
 	$(call run_logged,env $(STAGE_ENV) FLOW_INPUT=$(OUT)/3_place.odb CHECK_REPORT=$@ \
 	  laypnr -threads $(THREADS) -exit flow/check_place.tcl,$(LOGS)/3_place.check.log)
