@@ -25,6 +25,7 @@ PLACE_TCL     ?= flow/$(BLOCK)/place.tcl
 CTS_TCL       ?= flow/$(BLOCK)/clock.tcl
 ROUTE_TCL     ?= flow/$(BLOCK)/route.tcl
 FINISH_TCL    ?= flow/$(BLOCK)/finish.tcl
+ECO_TCL       ?= flow/$(BLOCK)/eco.tcl
 SCAN_TCL      ?= $(wildcard flow/scan/*.tcl)
 CHECK_FLOORPLAN ?= flow/check_floorplan.py
 
@@ -34,7 +35,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench ci signoff closure-paths synth-lanes clean FORCE
+        bench ci signoff closure-paths eco synth-lanes clean FORCE
 
 all: place
 
@@ -82,6 +83,13 @@ $(STAMPS)/final: $(OUT)/5_2_route.odb FORCE
 	$(call stamp,$(OUT)/5_2_route.odb $(SDC) $(FLOW_LIB) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py \
 	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
 
+# The ECO reads the routed database and the last sign-off run's parasitics
+# of both corners, so it redoes when either changes.
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(BLOCK)/parasitics
+$(STAMPS)/eco: $(OUT)/6_final.odb FORCE
+	$(call stamp,$(OUT)/6_final.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(SDC) $(FLOW_LIB) $(ECO_TCL) \
+	  $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
 $(STAMPS)/check-place: $(OUT)/3_place.odb FORCE
 	$(call stamp,$(OUT)/3_place.odb $(SDC) flow/check_place.tcl $(FLOW_LIB) $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
 
@@ -113,6 +121,10 @@ grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_2_route.odb
 
 final: $(OUT)/6_final.odb
+
+# Timing ECO on the routed database, after a whole sign-off run: writes
+# 6_1_eco.{odb,def,v,gds,spef} beside 6_final and leaves 6_final as it is.
+eco: $(OUT)/6_1_eco.odb
 
 check-place: $(OUT)/reports/3_place.check.rpt
 

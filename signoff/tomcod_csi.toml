@@ -5,12 +5,14 @@ include = ["signoff/tomcod_csi.limits.toml", "signoff/tomcod_csi.power.toml"]
 design = "design.json"
 
 [vars]
-out = "build/tomcod_csi"
+out   = "build/tomcod_csi"
+# The layout judged: 6_final, or 6_1_eco after the ECO stage (-D layout=6_1_eco)
+layout = "6_final"
 
 [files]
 synth = "$out/1_synth.v"
-def   = "$out/6_final.def"
-gds   = "$out/6_final.gds"
+def   = "$out/$layout.def"
+gds   = "$out/$layout.gds"
 
 # ============================================================================
 # Macros
