@@ -14,12 +14,12 @@ macros. Its signals are routed on M2 to M7 and its supply on M8 and M9. The
 ports and registers are given in the interface document, and the function,
 schedule and resets in the specification.
 
-Every measured figure in these notes comes from run pass2, the whole
-sign-off run and the project's own checks of ``make signoff`` on a clean
-checkout of commit 4d510b5. Each figure stands in one table of these notes,
-so that a later run replaces it there. The SRAM macros have a typical timing view
-only, which the constraints derate by 10%, and their power is the
-requirements' estimate. Every figure that passes through a macro (a path
+Every measured figure in these notes comes from run release (clean checkout
+of commit 951261f), the whole sign-off run and the project's own checks of
+``make signoff`` on that checkout. Each figure stands in one table of these
+notes, so that a later run replaces it there. The SRAM macros have a typical
+timing view only, which the constraints derate by 10%, and their power is
+the requirements' estimate. Every figure that passes through a macro (a path
 into or out of it, the clock arrival at its clock pin, power and IR drop) is
 therefore an estimate, and is marked (est.) in the tables.
 
@@ -55,40 +55,43 @@ In scan shift both ports carry the tester's shift clock (section 6).
 2.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals of run pass2 (commit 4d510b5) at each corner are given in
-the following table, in ps. The rows marked own come from the project's
-clock-tree check on the routed layout, which reads the late arrival at every
-register and macro clock pin with the derates of the constraints. Insertion
-delay is the latest arrival, skew is the latest less the earliest, and the
-crossing skew is the worst launch arrival less capture arrival over every
-register path between the two clocks (negative where the capture clock is
-later). The rows marked sign-off come from the sign-off command's clocks
-check, where the mean is taken over the register clock pins and the port
-register skew over the registers on port paths.
+The clock arrivals of run release (clean checkout of commit 951261f) at each
+corner are given in the following table, in ps. The rows marked own come
+from the project's clock-tree check on the routed layout, which reads the
+late arrival at every register and macro clock pin with the derates of the
+constraints. Insertion delay is the latest arrival, skew is the latest less
+the earliest, and the crossing skew is the worst launch arrival less capture
+arrival over every register path between the two clocks (negative where the
+capture clock is later). The rows marked sign-off come from the sign-off
+command's clocks check, where the mean is taken over the register clock pins
+and the port register skew over the registers on port paths.
 
 ===========================================  =========  =========  =========  =====
 Figure                                       SS         TT         FF         Limit
 ===========================================  =========  =========  =========  =====
-core_clk insertion delay, own                308.7 (a)  233.8      191.6      350
-core_clk skew, own                           29.5       22.1       18.5       80
-core_clk mean arrival, own                   290.2      219.6      180.2
-reg_clk insertion delay, own                 282.1      211.9      171.9      420
-reg_clk skew, own                            6.4        6.1        6.1        80
-reg_clk mean arrival, own                    281.0      210.7      170.6
-Crossing skew, own                           -15.9      -16.8      -17.2      80
-core_clk mean arrival, sign-off              276.8      212.4      176.6
-reg_clk mean arrival, sign-off               271.3      203.4      165.2
-core_clk port register skew, sign-off        19.8       15.6       12.5       45.5
-reg_clk port register skew, sign-off         4.5        2.0        1.6        90.9
-Clock skew figure, sign-off                  34.0                             80
-Clock pin slew, sign-off                                30.2                  60
+core_clk insertion delay, own                312.5 (a)  237.6      196.8      350
+core_clk skew, own                           35.3       27.4       25.5       80
+core_clk mean arrival, own                   291.6      219.1      178.4
+reg_clk insertion delay, own                 296.4      221.0      177.9      420
+reg_clk skew, own                            5.5        4.2        3.4        80
+reg_clk mean arrival, own                    295.4      220.0      177.0
+Crossing skew, own                           -18.6      -10.1      -9.4       80
+core_clk mean arrival, sign-off              278.4      212.1      175.0
+reg_clk mean arrival, sign-off               284.8      212.2      171.3
+core_clk port register skew, sign-off        18.4       18.8       18.6       45.5
+reg_clk port register skew, sign-off         4.7        2.3        1.4        90.9
+Clock skew figure, sign-off                  44.8                             80
+Clock pin slew, sign-off                                36.2                  60
 ===========================================  =========  =========  =========  =====
 
 (a) The latest pin at SS is the clock pin of the beam bank macro
-``u_bank_b1.u_macro``, so this figure is an estimate.
+``u_bank_a1.u_macro``, so this figure is an estimate.
 
-The sign-off clock skew figure is the spread of the ``reg_clk`` register
-clock arrivals at SS, where the scan lockup latches of chain 4 arrive last.
+The sign-off clock skew figure is the spread of the ``scan_clk`` register
+clock arrivals in shift at SS, where ``scan_clk`` drives both trees. The
+scan lockup latches of chain 5 arrive last and the earliest arrival is in
+projection. In func the larger spread is that of ``reg_clk`` at SS
+(35.4 ps), where the same latches arrive last.
 
 3 Resets
 ========
@@ -146,27 +149,28 @@ Resets             both              909 ps from the
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following table, in ps, from run pass2 (commit 4d510b5). They were found by
-timing the paths from each interface's input ports and to its output ports
-in the sign-off database with the sign-off parasitics and the constraints of
-each mode. Setup is at SS, hold is the worse of SS and FF, which is FF in
-every row, and the worst overall port slacks agree with those of the
-sign-off slack check.
+following table, in ps, from run release (clean checkout of commit 951261f).
+They were found by timing the paths from each interface's input ports and to
+its output ports in the sign-off database with the sign-off parasitics and
+the constraints of each mode. Setup is at SS, hold is the worse of SS and
+FF, which is FF in every row, and the worst output slacks agree with those
+of the sign-off slack check.
 
 ===================  =====  ===========  ==========  ============  ===========
 Interface            Mode   Input setup  Input hold  Output setup  Output hold
 ===================  =====  ===========  ==========  ============  ===========
-Channel input        func   49.9         16.6        93.1          97.1
-Report               func   120.7        27.2        171.5         70.4
-AXI4-Lite            func   525.0        14.3        745.2         55.3
-irq                  func                            804.9         83.1
-Test ports           func   248.9        9.1         93.1          80.9
-Channel input        shift  6,500.7      16.6        6,634.4       97.1
-Report               shift  6,571.4      27.2        6,712.8       70.4
-AXI4-Lite            shift  6,423.4      23.0        6,670.9       46.5
-irq                  shift                           6,730.6       74.3
-Test ports           shift  6,699.7      9.1         6,634.3       80.9
-core_rst_n           both   843.2
+Channel input        func   45.2         15.4        59.0          108.5
+Report               func   93.1         27.1        184.0         77.1
+AXI4-Lite            func   548.2        14.4        680.9         61.1
+irq                  func                            725.9         83.8
+Test ports           func   218.8        20.3        154.3         63.8
+Channel input        shift  6,495.3      14.8        6,600.8       109.1
+Report               shift  6,543.2      26.5        6,725.8       77.7
+AXI4-Lite            shift  6,459.2      15.0        6,593.8       60.4
+irq                  shift                           6,638.9       83.1
+Test ports           shift  6,669.0      19.7        6,696.1       64.4
+core_rst_n           both   854.8
+reg_rst_n            both   851.8
 ===================  =====  ===========  ==========  ============  ===========
 
 5 Power
@@ -203,27 +207,28 @@ the drop given below.
 5.3 IR Drop and Power
 ---------------------
 
-The static drop and the workload power of run pass2 (commit 4d510b5) are
-given in the following table. The power is that of the final netlist with
-its parasitics at TT in mode func, with switching activity from the
-simulator's run of the bench run ``workload`` (three resource pairs back to
-back) on the final netlist. That run has no cell delays, so glitch power is
-left out. The drop is computed at that power with a 0.70 V supply.
+The static drop and the workload power of run release (clean checkout of
+commit 951261f) are given in the following table. The power is that of the
+final netlist with its parasitics at TT in mode func, with switching
+activity from the simulator's run of the bench run ``workload`` (three
+resource pairs back to back) on the final netlist. That run has no cell
+delays, so glitch power is left out. The drop is computed at that power with
+a 0.70 V supply.
 
 ========================  ===========================  =====
 Figure                    Value                        Limit
 ========================  ===========================  =====
 Static drop, VDD          10.3 mV, 1.47% (est.)        2.5%
-Static drop, VSS          7.62 mV, 1.09% (est.)        2.5%
+Static drop, VSS          7.63 mV, 1.09% (est.)        2.5%
 Worst point of both       ``u_accumulator.u_macro``
-Total power               72.5 mW (est.)
+Total power               72.0 mW (est.)
 Macros                    41.4 mW (est.)
 Sequential cells          16.2 mW
-Combinational cells       8.3 mW
-Clock network             6.6 mW
+Combinational cells       8.4 mW
+Clock network             6.0 mW
 Leakage, included above   1.2 mW
 Length of the workload    121,221 ns
-Energy of the workload    8,790 nJ (est.)
+Energy of the workload    8,728 nJ (est.)
 ========================  ===========================  =====
 
 The macro power rests only on the macros' Liberty views and the
@@ -246,8 +251,9 @@ on the north edge. SDFH has only an inverted output, so a chain of odd
 length inverts. Where a chain passes between the ``core_clk`` and
 ``reg_clk`` trees it has a lockup latch (``DLLx1``), clocked by the
 launching flop's clock and open while that clock is low. The chains of run
-pass2 (commit 4d510b5) are given in the following table. Pin x is the
-distance of ``scan_in[i]`` and ``scan_out[i]`` from the die's west edge.
+release (clean checkout of commit 951261f) are given in the following
+table. Pin x is the distance of ``scan_in[i]`` and ``scan_out[i]`` from the
+die's west edge.
 
 =====  ======  =======  ==============  ======================
 Chain  Flops   Inverts  Lockup latches  Pin x (um), in and out
@@ -255,13 +261,13 @@ Chain  Flops   Inverts  Lockup latches  Pin x (um), in and out
 0      1,035   yes      2               8.076, 9.036
 1      1,036   no       0               25.164, 26.172
 2      1,036   no       0               42.300, 43.308
-3      1,036   no       0               59.436, 60.396
-4      1,035   yes      14              76.524, 77.532
-5      1,036   no       14              93.660, 94.668
-6      1,036   no       2               110.748, 111.756
+3      1,035   yes      0               59.436, 60.396
+4      1,036   no       0               76.524, 77.532
+5      1,036   no       26              93.660, 94.668
+6      1,035   yes      2               110.748, 111.756
 7      1,036   no       0               127.884, 128.892
-8      1,035   yes      0               145.020, 145.980
-9      1,036   no       0               162.108, 163.116
+8      1,036   no       0               145.020, 145.980
+9      1,035   yes      0               162.108, 163.116
 10     1,036   no       0               179.244, 180.252
 11     1,036   no       0               196.380, 197.340
 12     1,035   yes      0               213.468, 214.476
@@ -275,9 +281,9 @@ into both ``core_clk`` and ``reg_clk``, and ``scan_en`` is 1, which also
 enables every clock gate through its test input. ``scan_en`` enters at
 the middle of the north edge and drives a buffer tree to every scan flop.
 ``scan_out`` is tied low in the RTL and driven by the chains only in the
-layout, so the netlist before scan insertion shows it as 0. The
-project's scan shift check simulated the final netlist of run pass2 through
-every chain and flushed each with the traced length and inversion.
+layout, so the netlist before scan insertion shows it as 0. The project's
+scan shift check simulated the final netlist of run release through every
+chain and flushed each with the traced length and inversion.
 
 7 Pins, Layers and Keep-Outs
 ============================
@@ -286,8 +292,8 @@ every chain and flushed each with the traced length and inversion.
 --------
 
 The ports are placed by interface on the edges in the following table, from
-the layout of run pass2 (commit 4d510b5). Distances run from the die's
-lower left corner. No pin is within 2 um of a corner.
+the layout of run release (clean checkout of commit 951261f). Distances run
+from the die's lower left corner. No pin is within 2 um of a corner.
 
 =================  ====================================  ======  =====  =====  =================================
 Interface          Ports                                 Edge    Layer  Count  Span (um)
@@ -308,18 +314,19 @@ Supply             VDD, VSS                              Top     M9     100    E
 ----------
 
 The block uses the layers in the following table. The wire lengths are
-those of the routed layout of run pass2 (commit 4d510b5).
+those of the routed layout of run release (clean checkout of commit
+951261f).
 
 =====  ===========================================  ===============
 Layer  Use                                          Signal wire (um)
 =====  ===========================================  ===============
 M1     Cell pins and supply rails                   0
-M2     Signals, supply rails                        99,674
-M3     Signals                                      160,294
-M4     Signals, macro pins and supply stripes       104,485
-M5     Signals, clock tree, supply straps           72,187
-M6     Signals, clock tree, supply straps           56,397
-M7     Signals, clock tree, supply straps           21,602
+M2     Signals, supply rails                        100,617
+M3     Signals                                      155,732
+M4     Signals, macro pins and supply stripes       101,557
+M5     Signals, clock tree, supply straps           73,929
+M6     Signals, clock tree, supply straps           50,119
+M7     Signals, clock tree, supply straps           22,620
 M8     Supply only                                  0
 M9     Supply only, the block's supply pins         0
 =====  ===========================================  ===============

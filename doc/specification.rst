@@ -425,9 +425,13 @@ starting utilization these need 43,266 um2 of core, which at 1.6:1 with a
 covariance store (166.6 um), which stands upright because a 90-degree turn
 would cross its M4 supply stripes with the M5 straps. The core is therefore
 the smallest 1.6:1 rectangle that holds it, 618 rows (166.86 um) by
-269.568 um, in a die of 273.888 x 171.180 um. Its starting utilization is
-51.5%, a miss of the 53% target by 1.5 points that is listed as pending.
-After repair, the clock tree and fill the placed utilization is 53.1%.
+269.568 um, in a die of 273.888 x 171.180 um. At RTL freeze its starting
+utilization was 51.5%. The netlist of the release (run release, commit
+951261f) starts at 51.29% and ends at 53.18% after repair, the clock tree
+and fill. Even with the core margin taken to zero, a 1.6:1 outline that
+holds the store (a core of 266.976 x 166.86 um) gives that netlist at most
+51.8%, so the 53% target is out of reach without padding, and the miss is
+listed as pending.
 
 The placed design has about 103,000 instances (cells, taps and ties), about
 2.2 times the 48,000 of the requirements. A lane is about 16,500 cells and
@@ -467,20 +471,20 @@ The requirements name three risks of the design:
   loop.
 
 The design decision taken for each risk, and the figure measured on run
-pass2 (the whole sign-off run and the project's checks on a clean checkout
-of commit 4d510b5), are given in the following table. The clock figures of
+release (clean checkout of commit 951261f) by the whole sign-off run and the
+project's checks, are given in the following table. The clock figures of
 every corner are given in the integration notes, section 2.2.
 
 =========  ==================================================  ========================================
-Risk       Design decision                                     Measured in run pass2 (commit 4d510b5)
+Risk       Design decision                                     Measured in run release (commit 951261f)
 =========  ==================================================  ========================================
-Clock      The core clock enters at the southwest corner       core_clk insertion delay 308.7 ps and
-           and must pass the covariance stores to reach the    skew 29.5 ps at SS, against 350 ps and
+Clock      The core clock enters at the southwest corner       core_clk insertion delay 312.5 ps and
+           and must pass the covariance stores to reach the    skew 35.3 ps at SS, against 350 ps and
            lanes in the center and east. The tree is the       80 ps. The delay is an estimate, since
            builder's, from one LVT root buffer at the corner,  its latest pin is a macro clock pin.
-           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 282.1 ps
+           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 296.4 ps
            at twice the spacing and a skew bound of 50 ps,     against 420 ps. Crossing skew at most
-           which keeps a reserve for routing. Each macro       17.2 ps, at FF.
+           which keeps a reserve for routing. Each macro       18.6 ps, at SS.
            clock pin has a buffer of its own, and the
            reg_clk tree is delayed at its port to the mean
            arrival of the core tree. Skew is measured over
@@ -488,10 +492,10 @@ Clock      The core clock enters at the southwest corner       core_clk insertio
            clock pin.
 Broadcast  Each beam bank and covariance store feeds all       Worst setup slack from a bank or store
            three lanes. Every wrapper registers the macro's    read data register to a lane register
-           read data next to the macro, and that register      478.2 ps at SS (u_bank_b0 to lane 2).
-           drives the lanes over one full cycle. Each lane     Worst hold slack 26.3 ps at FF.
-           captures the words it needs into registers of its
-           own, with strobes that the sequencer gives it
+           read data next to the macro, and that register      475.5 ps at SS (u_cov_a to lane 2).
+           drives the lanes over one full cycle. Each lane     Worst hold slack 16.8 ps at FF, on a
+           captures the words it needs into registers of its   scan input (u_cov_a to lane 0), and
+           own, with strobes that the sequencer gives it       32.2 ps on a data input.
            alone (section 8.3), and its arithmetic starts
            from that copy.
 Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of csi_select held in
@@ -499,15 +503,22 @@ Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of
            frame, so the scores reach select 4 cycles apart    scores at least 4 cycles apart, and
            and never together. The accumulator reads, adds     every update written back 3 cycles
            and writes back within 5 cycles, and the same       after its read request (5 cycles with
-           entry recurs only 64 hypotheses later, so the       the wrapper). Workload 22,135 cycles
-           loop has no bypass.                                 per subband against 22,600.
+           entry recurs only 64 hypotheses later, so the       the wrapper). The testbench check of
+           loop has no bypass.                                 the report cycles held in kat,
+                                                               workload, registers and resets.
+                                                               Workload 22,135 cycles per subband
+                                                               against 22,600.
 =========  ==================================================  ========================================
 
 The broadcast slacks were found by timing every path from the read data
 registers of the four beam bank and two covariance store wrappers to the
-registers of the three lanes, in the sign-off database of the run with its
-extracted parasitics and the func constraints, at SS and FF. At commit
-4d510b5 the testbench had no check of its own on the lane interval or the
-loop latency. Both were held by the assertions of ``csi_select``, which the
-simulator evaluates in every bench run, and the lane interval shows in the
-workload figure, where the lanes alone would take 21,846 cycles per subband.
+registers of the three lanes, up to 15 for each endpoint, in the sign-off
+database of the run with its extracted parasitics and the func constraints,
+at SS and FF. The testbench checks the cycle in which each report is
+presented wherever reports are taken without back-pressure, as given in the
+testbench document, section 2. Each of those cycles follows from the 16-cycle
+frame (interface document, section 4), so in those runs the lane interval is
+held by that check as well as by the assertions of ``csi_select``, which the
+simulator evaluates in every bench run. The accumulation loop is held by
+those assertions. The lane interval also shows in the workload figure, where
+the lanes alone would take 21,846 cycles per subband.
