@@ -42,6 +42,8 @@ pass5 sign   e733ff1  Sign-off part   +24.3      0           +11.6       n/a    
 pass6 place  aad5cff  Placement       +78.2      0           n/a         n/a        n/a
 pass6 route  aad5cff  Detailed route  +23.7      0           +13.3       0          n/a
 pass6 sign   aad5cff  Sign-off part   +30.0      0           +12.2       n/a        n/a
+release      951261f  Sign-off        +30.0      0           +12.2       0          0       14,070
+eco trial    85fa337  Sign-off part   +30.0      0           +17.0       n/a        0       14,221
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -58,4 +60,7 @@ placement.rst           First placement on the designed floorplan
 first_pass.rst          First routed layout and its whole sign-off run
 second_pass.rst         Port buffers, the fitted layer RC and the second sign-off run
 third_pass.rst          Wire values fitted by layer, delay cells and slew target, passes 3 to 6
+release.rst             Release 1.0: the whole sign-off run on a clean checkout, its figures and worst paths
+release_paths.rst       Closure path tables of run release, written by ``make closure-paths``
+eco_trial.rst           First run of the ECO stage, on the release database
 ======================  ==========================================================
