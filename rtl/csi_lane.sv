@@ -56,7 +56,7 @@ module csi_lane #(
   localparam int SCORE_CYCLE     = 46;
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
   function automatic logic [3:0] window_phase(input logic [15:0] window);
     window_phase = '0;

@@ -45,7 +45,7 @@ def rewrite(path, out_dir, root, written, dropped):
         if source:
             sourced = Path(source.group(2))
             local = sourced if sourced.is_absolute() else root / sourced
-            # Only the project's own constraints are copied; helpers stay.
+            # Only the project's own constraints are copied; others are sourced as they stand.
             if local.suffix == ".sdc" and root in local.resolve().parents:
                 copy = rewrite(local, out_dir, root, written, dropped)
                 statement = f"{source.group(1)}{copy}{source.group(3)}"
