@@ -2,11 +2,10 @@
 # ============================================================================
 # clock_tree.py : clock tree picture of a routed layout
 # ============================================================================
-import argparse
 import re
 
 from canvas import Canvas
-from layout_data import FILL, check_masters, fail, read_def, read_setup_lefs
+from layout_data import FILL, check_masters, fail, picture_arguments, read_def, read_setup_lefs
 
 # Trunk and sink colours of each clock
 CLOCK_COLOURS = {
@@ -69,13 +68,8 @@ def driver_point(design, masters, net):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True, help="setup.json of the flow")
-    parser.add_argument("--run", required=True, help="run named in the caption")
-    parser.add_argument("--out", required=True)
+    parser = picture_arguments()
     parser.add_argument("--clocks", nargs="+", default=list(CLOCK_COLOURS))
-    parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
     masters = read_setup_lefs(args.setup)

@@ -2,11 +2,10 @@
 # ============================================================================
 # density.py : placement density map of a routed layout
 # ============================================================================
-import argparse
 import math
 
 from canvas import Canvas
-from layout_data import FILL, check_masters, core_box, fail, read_def, read_setup_lefs
+from layout_data import FILL, check_masters, core_box, fail, picture_arguments, read_def, read_setup_lefs
 
 # Viridis, sampled at nine points
 COLOUR_MAP = [0x440154, 0x472d7b, 0x3b528b, 0x2c728e, 0x21918c, 0x28ae80, 0x5ec962, 0xaddc30, 0xfde725]
@@ -43,13 +42,8 @@ def spread(grid, box, origin, size, columns, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True, help="setup.json of the flow")
-    parser.add_argument("--run", required=True, help="run named in the caption")
-    parser.add_argument("--out", required=True)
+    parser = picture_arguments()
     parser.add_argument("--bin", type=float, default=5.0, help="bin size in um")
-    parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
     masters = read_setup_lefs(args.setup)

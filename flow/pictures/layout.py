@@ -2,14 +2,13 @@
 # ============================================================================
 # layout.py : placement picture with macros and units
 # ============================================================================
-import argparse
 import re
 from collections import Counter, defaultdict
 
 import klayout.db as db
 
 from canvas import Canvas
-from layout_data import PHYSICAL_ONLY, check_masters, core_box, display_name, read_def, read_setup_lefs
+from layout_data import PHYSICAL_ONLY, check_masters, core_box, display_name, picture_arguments, read_def, read_setup_lefs
 
 # ============================================================================
 # Units
@@ -128,12 +127,7 @@ def draw_macro_label(canvas, role, box, size, die_x1):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True, help="setup.json of the flow")
-    parser.add_argument("--run", required=True, help="run named in the caption")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=900)
+    parser = picture_arguments()
     args = parser.parse_args()
 
     masters = read_setup_lefs(args.setup)

@@ -1,6 +1,7 @@
 # ============================================================================
 # layout_data.py : DEF and LEF reading for the layout pictures
 # ============================================================================
+import argparse
 import json
 import re
 import sys
@@ -12,6 +13,18 @@ FILL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(L|R|SL)$")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def picture_arguments():
+    """Arguments that every picture takes: the layout, the set-up, the run of
+    the caption, the output and the width in pixels."""
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--setup", required=True, help="setup.json of the flow")
+    parser.add_argument("--run", required=True, help="run named in the caption")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=900)
+    return parser
 
 
 def fail(message):
