@@ -239,6 +239,15 @@ def paragraph(text):
     return textwrap.wrap(" ".join(text.split()), 78) + [""]
 
 
+def heading(title, blank_before=True):
+    return ([""] if blank_before else []) + [title, "=" * len(title), ""]
+
+
+def captioned_table(caption, header, rows):
+    """The caption's lines, a blank line and the table."""
+    return caption + [""] + table(header, rows)
+
+
 def path_rows(paths, with_mode=False):
     rows = []
     for rank, (mode, path) in enumerate(paths, 1):
@@ -339,31 +348,15 @@ def write_tables(args, sessions, work):
         the data path, the launching register or macro included, and Largest is the longest of them.
         Delay runs from the launching clock pin, or from the input port, to the endpoint, and Wire is
         the share of it spent in nets.""")
-    lines += [
-        "1 Setup at SS",
-        "=============",
-        "",
-        "The ten worst setup paths at SS in mode func, one for each endpoint, are",
-        "given in the following table.",
-        "",
-    ]
-    lines += table(["Rank"] + PATH_HEADER, path_rows([("func", path) for path in setup[:10]]))
-    lines += [
-        "",
-        "2 Hold at FF",
-        "============",
-        "",
-        "The five worst hold paths at FF in each mode, one for each endpoint, are",
-        "given in the following table.",
-        "",
-    ]
-    lines += table(["Rank", "Mode"] + PATH_HEADER, path_rows(hold, with_mode=True))
-    lines += [
-        "",
-        "3 Broadcast",
-        "===========",
-        "",
-    ]
+    lines += heading("1 Setup at SS", blank_before=False)
+    lines += captioned_table(["The ten worst setup paths at SS in mode func, one for each endpoint, are",
+                              "given in the following table."],
+                             ["Rank"] + PATH_HEADER, path_rows([("func", path) for path in setup[:10]]))
+    lines += heading("2 Hold at FF")
+    lines += captioned_table(["The five worst hold paths at FF in each mode, one for each endpoint, are",
+                              "given in the following table."],
+                             ["Rank", "Mode"] + PATH_HEADER, path_rows(hold, with_mode=True))
+    lines += heading("3 Broadcast")
     lines += paragraph(f"""
         The broadcast paths run from the read data registers of the beam bank and covariance store
         wrappers to the lane registers. Every such path in mode func was timed, up to
@@ -371,29 +364,15 @@ def write_tables(args, sessions, work):
         table. Data pin is the worst of the paths that end on a register's data input rather than on
         its scan input.""")
     lines += table(["Check", "Corner", "Slack", "Startpoint", "Endpoint", "Data pin", "Paths", "Endpoints"], summary)
-    lines += [
-        "",
-        "The worst setup slack at SS and hold slack at FF of each wrapper are given in",
-        "the following table, with the lane that they reach.",
-        "",
-    ]
-    lines += table(["Wrapper", "Setup SS", "Lane", "Hold FF", "Lane"], wrapper_rows)
-    lines += [
-        "",
-        "4 Groups",
-        "========",
-        "",
-        "A path takes the first group of the following table that fits it.",
-        "",
-    ]
-    lines += table(["Group", "Path"], [list(entry) for entry in GROUPS])
-    lines += [
-        "",
-        "The worst slack of each table agrees with the run's own figure, as given",
-        "in the following table.",
-        "",
-    ]
-    lines += table(["Mode", "Corner", "Check", "Timed here", "Run figure"], agreement)
+    lines += captioned_table(["", "The worst setup slack at SS and hold slack at FF of each wrapper are given in",
+                              "the following table, with the lane that they reach."],
+                             ["Wrapper", "Setup SS", "Lane", "Hold FF", "Lane"], wrapper_rows)
+    lines += heading("4 Groups")
+    lines += captioned_table(["A path takes the first group of the following table that fits it."],
+                             ["Group", "Path"], [list(entry) for entry in GROUPS])
+    lines += captioned_table(["", "The worst slack of each table agrees with the run's own figure, as given",
+                              "in the following table."],
+                             ["Mode", "Corner", "Check", "Timed here", "Run figure"], agreement)
     out = work / "closure_paths.rst"
     out.write_text("\n".join(lines) + "\n")
     return out
