@@ -25,9 +25,13 @@ An earlier run of the same kind, on another machine and in a clone without
 the lock beside it, had given the same layout hash and figures, with the
 lock check not applicable. That machine was replaced before its release
 bars run and its scan shift check had ended, so both were run again here.
-Commits after 951261f change only documents, records, the ECO stage's make
-target and a variable of the sign-off configuration that defaults to the
-release layout.
+Commits after 951261f change documents and records, add the ECO stage's
+make target and a variable of the sign-off configuration that defaults to
+the release layout, rename a comment heading in ``csi_lane.sv`` and in
+``view_sdc.py``, and share repeated code of the picture and closure table
+scripts. The synthesized netlist with the renamed comment is byte-identical
+to the release run's, and the pictures and closure tables redrawn by the
+changed scripts are byte-identical to the committed ones.
 
 The verdict lines of the recording run were::
 
