@@ -20,7 +20,8 @@ SDC      := $(wildcard constraints/*.sdc)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 # Block scripts of each stage, in the order they run
-FLOORPLAN_TCL ?= flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/scan/swap.tcl flow/$(BLOCK)/pdn.tcl
+FLOORPLAN_TCL ?= flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/scan/swap.tcl flow/$(BLOCK)/pdn.tcl \
+                 flow/$(BLOCK)/spares.tcl
 PLACE_TCL     ?= flow/$(BLOCK)/place.tcl
 CTS_TCL       ?= flow/$(BLOCK)/clock.tcl
 ROUTE_TCL     ?= flow/$(BLOCK)/route.tcl

@@ -119,6 +119,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops (flow/tomcod_csi/spares.tcl) stay out of the chains: their
+  # D, SE and SI are tied, and the chains keep the released length.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
     error "stitch: [$inst getName] is already stitched"
   }
