@@ -26,7 +26,7 @@ PLACE_TCL     ?= flow/$(BLOCK)/place.tcl
 CTS_TCL       ?= flow/$(BLOCK)/clock.tcl
 ROUTE_TCL     ?= flow/$(BLOCK)/route.tcl
 FINISH_TCL    ?= flow/$(BLOCK)/finish.tcl
-ECO_TCL       ?= flow/$(BLOCK)/eco.tcl
+ECO_TCL       ?= tools/eco_hold.tcl flow/$(BLOCK)/eco.tcl
 SCAN_TCL      ?= $(wildcard flow/scan/*.tcl)
 CHECK_FLOORPLAN ?= flow/check_floorplan.py
 
@@ -36,7 +36,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench ci signoff closure-paths eco synth-lanes clean FORCE
+        bench ci signoff closure-paths eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
@@ -84,12 +84,31 @@ $(STAMPS)/final: $(OUT)/5_2_route.odb FORCE
 	$(call stamp,$(OUT)/5_2_route.odb $(SDC) $(FLOW_LIB) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py \
 	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
 
-# The ECO reads the routed database and the last sign-off run's parasitics
-# of both corners, so it redoes when either changes.
-ECO_SPEF_DIR ?= $(BUILD)/signoff/$(BLOCK)/parasitics
-$(STAMPS)/eco: $(OUT)/6_final.odb FORCE
-	$(call stamp,$(OUT)/6_final.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(SDC) $(FLOW_LIB) $(ECO_TCL) \
-	  $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+# The ECO reads the routed database, the endpoints that the last sign-off
+# run timed under the targets, and that run's parasitics of both corners,
+# so it redoes when any of them changes. The targets are slack in ps; 0 is
+# sign-off's own bar. ECO_PADDING = 1 lets hold repair pad endpoints that
+# already meet its margin.
+ECO_SIGNOFF_DIR   ?= $(BUILD)/signoff/$(BLOCK)
+ECO_SPEF_DIR      ?= $(ECO_SIGNOFF_DIR)/parasitics
+ECO_SETUP_TARGET  ?= 0
+ECO_HOLD_TARGET   ?= 0
+ECO_SETUP_RESERVE ?= 7
+ECO_HOLD_RESERVE  ?= 3
+ECO_PADDING       ?= 0
+ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+               ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) ECO_HOLD_RESERVE=$(ECO_HOLD_RESERVE) ECO_PADDING=$(ECO_PADDING)
+
+$(OUT)/eco_endpoints.tsv: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_endpoints.py --signoff $(ECO_SIGNOFF_DIR) --setup-target $(ECO_SETUP_TARGET) \
+	  --hold-target $(ECO_HOLD_TARGET) --out $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/eco: $(OUT)/6_final.odb $(OUT)/eco_endpoints.tsv FORCE
+	$(call stamp,$(OUT)/6_final.odb $(OUT)/eco_endpoints.tsv $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef \
+	  $(SDC) $(FLOW_LIB) $(ECO_TCL) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) \
+	  threads=$(THREADS) $(ECO_SETTINGS))
 
 $(STAMPS)/check-place: $(OUT)/3_place.odb FORCE
 	$(call stamp,$(OUT)/3_place.odb $(SDC) flow/check_place.tcl $(FLOW_LIB) $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
@@ -124,8 +143,14 @@ route: $(OUT)/5_2_route.odb
 final: $(OUT)/6_final.odb
 
 # Timing ECO on the routed database, after a whole sign-off run: writes
-# 6_1_eco.{odb,def,v,gds,spef} beside 6_final and leaves 6_final as it is.
+# 6_1_eco.{odb,def,v,gds,spef} beside 6_final and leaves 6_final as it is,
+# with the change list and the endpoint table in reports/.
 eco: $(OUT)/6_1_eco.odb
+
+# Hold repair alone on the routed database, counted and not routed, in
+# $(OUT)/eco_probe/PROBE: make eco-probe PROBE=name ECO_HOLD_TARGET=15
+# ECO_HOLD_RESERVE=0 ECO_PADDING=1
+PROBE ?= probe
 
 check-place: $(OUT)/reports/3_place.check.rpt
 
@@ -150,7 +175,7 @@ bench:
 # earlier one fails. stage-margins reads the sign-off report, so it comes
 # after the sign-off run.
 CHECKS_DIR := $(OUT)/checks
-CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift
+CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares
 
 check-clock-tree: final
 	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/6_final.def --spef $(CHECKS_DIR)/6_final.spef --logs $(CHECKS_DIR)
@@ -167,6 +192,9 @@ check-layer-rc: final
 
 check-scan-shift: final
 	$(PYTHON) signoff/checks/scan_shift.py --netlist $(OUT)/6_final.v --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+
+check-spares: final
+	$(PYTHON) signoff/checks/spares.py --def $(OUT)/6_final.def --plan $(OUT)/reports/spares_plan.tsv
 
 check-stage-margins:
 	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff build/signoff/$(BLOCK)/report.json

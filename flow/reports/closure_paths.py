@@ -342,7 +342,7 @@ def write_tables(args, sessions, work):
         "",
     ]
     lines += paragraph(f"""
-        These tables come from run {args.run}. Its sign-off layout in ``{args.signoff}`` was timed
+        These tables come from run {args.run}. Its sign-off layout in ``{shown_folder(args)}`` was timed
         again with the parasitics that the run extracted at each corner and the constraints of each
         mode, with the clocks propagated. Slacks and delays are in ps. Cells counts the cell arcs of
         the data path, the launching register or macro included, and Largest is the longest of them.
@@ -376,6 +376,14 @@ def write_tables(args, sessions, work):
     out = work / "closure_paths.rst"
     out.write_text("\n".join(lines) + "\n")
     return out
+
+
+def shown_folder(args):
+    """The sign-off folder as the record names it: relative to the checkout."""
+    try:
+        return str(args.signoff.relative_to(args.root))
+    except ValueError:
+        return args.signoff.name
 
 
 # ============================================================================
