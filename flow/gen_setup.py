@@ -106,13 +106,12 @@ SITE = "asap7sc7p5t"
 
 # Stage margins in ps. Each covers the WNS drift from its stage to sign-off.
 MARGINS = [
-    ("place", 64, 0, "setup drift from placement to sign-off 49.1 ps in pass 2 (platform wires times 0.750), "
-                     "38.1, 26.5 and 43.8 ps in passes 3 to 5 (fitted wires), 48.2 ps in release 1.0 and 57.4 ps "
-                     "with the spare cells in (run spares), plus 6 ps over the largest; no hold repair before the "
-                     "clock tree"),
-    ("cts", 40, 15, "setup drift from the clock tree 19.6 ps (pass 2), 13.3 ps (pass 3) and 33.8 ps with the "
-                    "spare cells in (run spares), plus 6 ps over the largest; hold drift to sign-off's worst hold "
-                    "5.9 ps (pass 2) and 14.9 ps (pass 3, shift mode at FF, which the flow does not time)"),
+    ("place", 55, 0, "setup drift from placement to sign-off 49.1 ps in pass 2 (platform wires times 0.750), "
+                     "38.1, 26.5 and 43.8 ps in passes 3 to 5 (fitted wires), plus 6 ps over the largest; "
+                     "no hold repair before the clock tree"),
+    ("cts", 25, 15, "setup drift from the clock tree 19.6 ps (pass 2) and 13.3 ps (pass 3); hold drift to "
+                    "sign-off's worst hold 5.9 ps (pass 2) and 14.9 ps (pass 3, shift mode at FF, which the flow "
+                    "does not time)"),
     ("grt", 15, 15, "setup drift from global route 10.0 ps (pass 2) and 0.6 ps (pass 3); hold drift 2.9 and "
                     "11.3 ps, as above"),
     ("drt", 0, 15, "setup drift from detailed route -11.3 ps (pass 2) and -5.8 ps (pass 3); hold drift 2.3 and "
