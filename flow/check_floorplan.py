@@ -298,7 +298,10 @@ if args.stage == "place":
             net = loads.get((source[0], pin))
         return "deep"
 
-    flops = {n for n, c in cells.items() if c["master"].startswith("SDFH")}
+    # Spare flops (spare_*, flow/tomcod_csi/spares.tcl) stay out of the
+    # chains by design, with SE and SI tied.
+    spares = {n for n, c in cells.items() if c["master"].startswith("SDFH") and n.startswith("spare_")}
+    flops = {n for n, c in cells.items() if c["master"].startswith("SDFH")} - spares
     seen, lengths, bad = set(), [], []
     for chain in range(CHAINS):
         net = driver.get(("PIN", f"scan_in[{chain}]"))
@@ -337,6 +340,7 @@ if args.stage == "place":
     print(f"      chain lengths {lengths}")
     check(not bad, f"{CHAINS} chains from scan_in to scan_out, lockups at every clock change ({bad[:3]})")
     check(seen == flops, f"every one of {len(flops)} scan flops is in a chain ({len(flops - seen)} left out)")
+    check(not seen & spares, f"none of {len(spares)} spare flops is in a chain ({len(seen & spares)} in one)")
     check(lengths and max(lengths) - min(lengths) <= 2, f"chains balanced within 2 flops ({min(lengths)} to {max(lengths)})")
     enable_loads = len(net_loads.get(driver.get(("PIN", "scan_en")), []))
     check(0 < enable_loads <= 32, f"scan_en port drives a buffer tree ({enable_loads} loads on the port net)")
