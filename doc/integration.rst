@@ -394,3 +394,143 @@ shift mode or of TT. The models' clock-to-output arcs carry no derate, so
 the top must apply the specification's 5% cell and net derate to the block
 as it does to its own cells. The reset bound of 909 ps, which Liberty
 cannot hold, becomes a setup check in the models.
+
+9 Spare Cells and ECO
+=====================
+
+9.1 Spare Cells
+---------------
+
+The base layers hold 63 spare-cell clusters, so that a functional change
+after the base layers are fixed can be made in metal only. The floorplan
+stage places them (``flow/tomcod_csi/spares.tcl``) after the taps and the
+supply grid and before any logic, on legal sites, LOCKED, so that placement,
+repair and legalization work around them. Each cluster is one set of the
+cells in the following table, in two abutted rows of 5.508 x 0.54 um.
+
+=====================  =====  ======  ==================================================
+Cell                   Each   Total   Use
+=====================  =====  ======  ==================================================
+NAND2xp5_ASAP7_75t_L   2      126     Compare and saturation terms
+NOR2xp67_ASAP7_75t_L   2      126     Compare and saturation terms
+AOI21xp5_ASAP7_75t_L   1      63      Compound gates of a compare or a next-state term
+OAI21xp5_ASAP7_75t_L   1      63
+AOI22xp5_ASAP7_75t_L   1      63
+OAI22xp5_ASAP7_75t_L   1      63
+XOR2xp5_ASAP7_75t_L    1      63      Equality compare, parity, an increment's sum bit
+XNOR2xp5_ASAP7_75t_L   1      63
+AO22x1_ASAP7_75t_L     1      63      Two-way select (with an inverter on its select)
+INVx1_ASAP7_75t_L      2      126     Select inversion, polarity
+INVx4_ASAP7_75t_L      1      63      Inverter of the higher drive
+BUFx2_ASAP7_75t_L      1      63      Buffers of two drives, for timing
+BUFx4_ASAP7_75t_L      1      63
+SDFHx1_ASAP7_75t_R     2      126     Register bits, the design's most used flop
+SDFHx2_ASAP7_75t_L     1      63      Register bit of the higher drive
+ICGx1_ASAP7_75t_L      1      63      Clock gate of a new register field
+TIEHIx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
+TIELOx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
+Total                  22     1,386   177.3 um2
+=====================  =====  ======  ==================================================
+
+Placement. The clusters stand on a staggered grid of 26 um pitch (points
+where i + j is even), which leaves no point of the open core more than
+26 um from a grid point. A grid point that falls on a macro moves to the
+nearest free pair of rows. The stage then samples every fourth row every
+1 um and adds a cluster at the farthest sample until none is over 26 um:
+39 clusters stand on the grid and 24 were added, mostly along the north and
+south core edges, where the staggered grid leaves its corners. The 4 um
+under the check's 30 um leaves room for a cell's size and legal placement.
+By region, 17 clusters stand west of covariance store A (ingest and the west
+part of projection), 7 in the covariance channel, 4 north and south of the
+beam banks and 35 east of the banks (the lanes and select); 10 stand along
+the south edge beside the registers.
+
+Connections. Each cluster's inputs go to its own two tie cells, about half
+to each (the NAND, AOI and AO22 gates, XOR and buffers to the tie-high
+cell, the rest to the tie-low cell), and every output is unloaded. The tie
+nets and every spare but the flops are dont_touch, so repair does not
+buffer, resize or remove them. The flops have D, SE and SI tied low and QN
+free.
+
+- Clock: the spare flops hang on ``core_clk``'s tree in the base layers,
+  as sinks that the tree builder balances with the design's registers, so
+  that a metal change that uses one changes no tree. The cost is 189 more
+  sinks on a tree of about 16,600. A register field of ``reg_clk`` needs
+  its flops' CLK moved to a ``reg_clk`` leaf net, which is a change of that
+  tree. The clock gate's CLK is tied low: using it means routing its GCLK
+  to the flops that it gates, which changes the tree anyway.
+- Scan: the spare flops stay out of the 16 chains, whose lengths stay 1,035
+  to 1,036. A spare flop that a change puts into use is a non-scan flop
+  (SE tied low) unless the change also splices it into a chain and moves
+  its SE to the ``scan_en`` net. This keeps the released chain order and
+  balance in the base layers.
+- Names: every spare is ``spare_NN_ROLE``, with NN the cluster (numbered
+  from the south-west, row by row) and ROLE one of nand_a, nand_b, nor_a,
+  nor_b, aoi21, oai21, aoi22, oai22, xor, xnor, sel, inv_a, inv_b, inv_x4,
+  buf_x2, buf_x4, flop_a, flop_b, flop_c, icg, tie_hi and tie_lo. The tie
+  nets are ``spare_NN_hi`` and ``spare_NN_lo``. The floorplan stage writes
+  the plan to ``build/tomcod_csi/reports/spares_plan.tsv``, which a change
+  reads to find the nearest free spares.
+
+Basis of the count. The clusters' number follows from the 30 um reach
+alone, and their mix from what a metal-only change of this block needs: a
+counter's saturation or a compare (XOR/XNOR per bit and a tree of
+NAND/NOR), a two-way select in a datapath, a short register field, a clock
+gate, and buffers and inverters of two drives for timing. From every
+standard cell of the routed layout at least 1 cluster lies within 30 um,
+2 within 45 um and 4 within 60 um (layout of run spares). Four clusters
+give 12 flops, 8 XOR or XNOR, 16 NAND or NOR, 16 compound gates and 4
+selects, which is an 8-bit equality compare with its AND tree, or a 4-bit
+saturating count with its register, at any place of the die. The
+177.3 um2 are 1.34% of the 13,220.6 um2 of standard cells that the
+floorplan counts.
+
+The spares are in the hand-off netlists (``tomcod_csi.v`` and
+``tomcod_csi.physical.v``); the abstract's pins are unchanged. Equivalence
+of the placed netlist with the RTL passes with them in: the spare flops
+drive nothing, so no output and no register of the design depends on them,
+and the equivalence job leaves unmatched registers free. Sign-off's
+structure, equivalence and RTL checks passed with them and needed no
+entry in the configuration.
+
+The spare-cell check (``make check-spares``, ``signoff/checks/spares.py``)
+reads the routed DEF and the plan, gives the spares by type and the largest
+distance from any standard cell to the nearest complete cluster, and fails
+over 30 um or when a planned spare is missing, moved, turned or resized.
+
+9.2 ECO Stage
+-------------
+
+``make eco`` runs the scripted ECO stage (``flow/tomcod_csi/eco.tcl``) on
+the routed database after a whole sign-off run, as stage ``6_1_eco``
+beside ``6_final``, which it leaves as it is. Later blocks copy the stage
+and set only its make variables.
+
+- Endpoints: ``flow/eco_endpoints.py`` reads the sign-off run's slack of
+  every endpoint in every mode and corner (``timing/MODE/CORNER/sta.tsv``)
+  and lists those under the targets. The stage repairs only when the list
+  holds an endpoint. On a database that sign-off passes, with the default
+  targets, the list is empty and the stage changes nothing: its DEF, netlist
+  and GDS are those of ``6_final``.
+- Targets: ``ECO_SETUP_TARGET`` and ``ECO_HOLD_TARGET`` in ps, 0 by
+  default, which is sign-off's own bar, since the constraints' uncertainty
+  already holds the specification's setup and hold margins. The repair aims
+  ``ECO_SETUP_RESERVE`` (7 ps) and ``ECO_HOLD_RESERVE`` (3 ps) past them,
+  for the new cells' wires, which the stage times on global-route
+  estimates beside sign-off's parasitics of the rest.
+- Padding: hold repair raises only the endpoints that miss its margin.
+  ``ECO_PADDING = 1`` lets it also pad endpoints that already meet the
+  margin, as the release 1.0 trial did.
+- Records: ``reports/6_1_eco_changes.tsv`` lists every cell added, resized
+  or removed with its master, place and output net, and
+  ``reports/6_1_eco_endpoints.tsv`` each listed endpoint's sign-off slack,
+  its slack before and after the repair in the stage, and the new cells in
+  front of it.
+- Judging the result: ``signoff run signoff/tomcod_csi.toml -D
+  layout=6_1_eco`` (with its own ``--out``).
+
+A functional change in metal only uses the spares of section 9.1: the
+change is made on the routed database by reconnecting spares (found by
+name in the plan) and destroying the wires of each touched net, then
+incremental global and detailed routing, fill, and the sign-off run with
+``[frozen]`` base layers. That flow is not scripted in this release.

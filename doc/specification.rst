@@ -439,6 +439,20 @@ projection about 35,600, so no accepted lane count comes near 48,000, and
 LANES = 2, the nearest, misses the throughput target (32,768 cycles per
 subband). LANES = 3 is the smallest count that meets it.
 
+The base layers hold spare cells for metal-only changes: 63 clusters of 22
+cells (NAND, NOR, AOI/OAI, XOR/XNOR, a two-way select, three scan flops of
+the design's own types on ``core_clk``'s tree, a clock gate, buffers and
+inverters of two drives, and a tie-high and a tie-low cell that hold every
+input), 1,386 cells and 177.3 um2, 1.34% of the standard-cell area. They
+stand on a staggered 26 um grid over the placeable core, with clusters
+added where the grid leaves a point more than 26 um from one, so that every
+standard cell lies within 30 um (Manhattan, centre to centre) of a complete
+cluster. They are placed in the floorplan stage before the logic and
+locked, and stay out of the scan chains. Their plan (mix, grid, ties,
+clock and scan choices, names and the basis of the count) is given in the
+integration notes, section "Spare Cells". They raise the starting
+utilization by 0.39 points.
+
 11 Known Limits
 ===============
 
