@@ -112,8 +112,9 @@ MARGINS = [
     ("cts", 25, 15, "setup drift from the clock tree 19.6 ps (pass 2) and 13.3 ps (pass 3); hold drift to "
                     "sign-off's worst hold 5.9 ps (pass 2) and 14.9 ps (pass 3, shift mode at FF, which the flow "
                     "does not time)"),
-    ("grt", 15, 15, "setup drift from global route 10.0 ps (pass 2) and 0.6 ps (pass 3); hold drift 2.9 and "
-                    "11.3 ps, as above"),
+    ("grt", 40, 15, "setup drift from global route 10.0 ps (pass 2) and 0.6 ps (pass 3); hold drift 2.9 and "
+                    "11.3 ps, as above; setup repaired again after hold repair, which took 35 ps of setup "
+                    "slack at global route with the spare cells in (run spares)"),
     ("drt", 0, 15, "setup drift from detailed route -11.3 ps (pass 2) and -5.8 ps (pass 3); hold drift 2.3 and "
                    "13.6 ps, as above; the margins of the ECO stage"),
 ]
