@@ -96,13 +96,14 @@ ECO_HOLD_TARGET   ?= 0
 ECO_SETUP_RESERVE ?= 7
 ECO_HOLD_RESERVE  ?= 3
 ECO_PADDING       ?= 0
+ECO_MODES         ?= func,shift
 ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
                ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) ECO_HOLD_RESERVE=$(ECO_HOLD_RESERVE) ECO_PADDING=$(ECO_PADDING)
 
 $(OUT)/eco_endpoints.tsv: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco_endpoints.py --signoff $(ECO_SIGNOFF_DIR) --setup-target $(ECO_SETUP_TARGET) \
-	  --hold-target $(ECO_HOLD_TARGET) --out $@.new
+	  --hold-target $(ECO_HOLD_TARGET) --modes $(ECO_MODES) --out $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/eco: $(OUT)/6_final.odb $(OUT)/eco_endpoints.tsv FORCE

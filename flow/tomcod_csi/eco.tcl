@@ -6,16 +6,22 @@
 #
 #   ECO_ENDPOINTS      endpoints under the targets, from a sign-off run
 #                      (flow/eco_endpoints.py); the stage repairs only when
-#                      it lists one
+#                      it lists one, and stops on one of a mode other than
+#                      func, since it times the flow's (func) SDC alone
 #   ECO_SETUP_TARGET   setup and hold slack in ps that the listed endpoints
 #   ECO_HOLD_TARGET    must reach; 0 is sign-off's own bar, since the SDC's
 #                      uncertainty holds the specification's margins
 #   ECO_SETUP_RESERVE  ps aimed past the target, for the new cells' wires,
-#   ECO_HOLD_RESERVE   which the stage times on global-route estimates
+#   ECO_HOLD_RESERVE   which the stage times on global-route estimates;
+#                      hold repair takes on only the endpoints under the
+#                      target and aims them this far past it, while setup
+#                      repair takes on every endpoint under target plus
+#                      reserve
 #   ECO_PADDING        1 lets hold repair pad endpoints that already meet
 #                      its margin; default 0
-#   ECO_PROBE          1 repairs hold with its margin alone, whatever the
-#                      list holds, counts the cells and routes nothing
+#   ECO_PROBE          1 repairs hold at target plus reserve with nothing
+#                      aimed past it, whatever the list holds, counts the
+#                      cells and routes nothing
 #
 # Each run writes reports/6_1_eco_changes.tsv (instance, action, master,
 # location, net) and reports/6_1_eco_endpoints.tsv (each listed endpoint's
@@ -85,6 +91,11 @@ if {!$probe} {
     }
     if {[llength $fields] != 4 || [lindex $fields 0] ni {setup hold}} {
       error "eco: unparsed line in $endpoints_file: $line"
+    }
+    # The stage times the flow's SDC, which is mode func's. An endpoint that
+    # sign-off lists from another mode would not be seen by the repair.
+    if {[lindex [split [lindex $fields 3] /] 0] ne "func"} {
+      error "eco: [lindex $fields 1] is listed from [lindex $fields 3], a mode that the stage does not time"
     }
     dict lappend listed [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 2]]
   }
@@ -179,7 +190,11 @@ if {!$probe && [llength [dict get $listed setup]] > 0} {
 }
 if {$probe || [llength [dict get $listed hold]] > 0} {
   unset_dont_use $::setup(delay_cells)
-  eco_repair_hold $hold_margin $padding
+  if {$probe} {
+    eco_repair_hold $hold_margin 0 $padding
+  } else {
+    eco_repair_hold $hold_target $hold_reserve $padding
+  }
   set_dont_use $::setup(delay_cells)
 }
 
