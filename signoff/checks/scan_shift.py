@@ -132,9 +132,17 @@ def main():
 
     instances, loads = read_netlist(ROOT / args.netlist)
     expected = trace_chains(instances, loads)
-    flops = sum(1 for master, _ in instances.values() if master.startswith("SDF"))
+    # Spare flops (spare_*, flow/tomcod_csi/spares.tcl) stay out of the
+    # chains by design: each one's SI must be its cluster's tie net.
+    spares = {name: pins for name, (master, pins) in instances.items()
+              if master.startswith("SDF") and name.startswith("spare_")}
+    flops = sum(1 for name, (master, _) in instances.items() if master.startswith("SDF")) - len(spares)
+    chained = [name for name, pins in spares.items() if not pins.get("SI", "").startswith("spare_")]
+    if chained:
+        fail(NAME, f"{len(chained)} spare flops have SI off their tie net, such as {chained[0]}")
     if sum(length for length, _ in expected) != flops:
         fail(NAME, f"the chains hold {sum(length for length, _ in expected)} of {flops} scan flops")
+    print(f"{NAME}: {flops} scan flops in the chains, {len(spares)} spare flops with SI tied")
 
     # Netlist without fill, decap and tap cells, which have no model
     text = STATEMENT.sub(lambda match: "" if PHYSICAL_ONLY.match(match.group(1)) else match.group(0),
