@@ -109,3 +109,33 @@ margins of 15 ps come from pass 3, where the reg_clk tree ran 14 ps late at
 FF and shift-mode hold at an input port, which the flow does not time, fell
 to +0.1 ps. With the clock estimate fitted to the trunks the drift is under
 3 ps, so these margins hold a reserve of 12 ps.
+
+4 Release 1.1
+=============
+
+Release 1.1 adds the spare cells and repairs setup once more after hold
+repair at global route (40 ps margin there). Run release 1.1 (clean
+checkout of commit e4f7eb3) gave the drifts in the following table, against
+sign-off's +41.3 ps setup (func, SS) and +1.8 ps worst hold (shift, FF).
+
+=========  ======  ======  ======  ======  ======  ======
+Stage      Setup   Setup   Setup   Hold    Hold    Hold
+           slack   drift   margin  slack   drift   margin
+=========  ======  ======  ======  ======  ======  ======
+Place      +83.0   +41.7   55      n/a     n/a     0
+CTS        +59.4   +18.1   25      +15.0   +13.2   15
+GRT        +44.6   +3.4    40      +15.0   +13.2   15
+DRT        +36.1   -5.2    0       +12.1   +10.3   15
+=========  ======  ======  ======  ======  ======  ======
+
+Without the second setup repair (run spares, ``runs/spares.rst``) hold
+repair at global route took setup from +60.2 to +25.0 ps, sign-off read
++25.6 ps, and the placement and tree stages drifted 57.4 and 33.8 ps, over
+their margins. The hold drift of 13.2 ps now comes, as in pass 3, from
+shift-mode hold at an input port (``s_axi_awaddr[8]``), which the flow does
+not time; it leaves 1.8 ps of the 15 ps margin.
+
+The layer RC check of the same run passed: mean path-delay error +1.37%
+(3% allowed), most optimistic path 8.4 ps (25 ps allowed), most
+pessimistic 46.8 ps, on the 2,000 worst endpoints with the set-up's values
+(release 1.0: +1.63%, 13.5 ps, 46.5 ps).

@@ -14,9 +14,11 @@ macros. Its signals are routed on M2 to M7 and its supply on M8 and M9. The
 ports and registers are given in the interface document, and the function,
 schedule and resets in the specification.
 
-Every measured figure in these notes comes from run release (clean checkout
-of commit 951261f), the whole sign-off run and the project's own checks of
-``make signoff`` on that checkout. Each figure stands in one table of these
+Every measured figure in these notes comes from run release 1.1 (clean
+checkout of commit e4f7eb3), the whole sign-off run and the project's own
+checks of ``make signoff`` on that checkout, except the boundary slacks of
+section 4, which are those of release 1.0 (commit 951261f) and were not
+measured again. Each figure stands in one table of these
 notes, so that a later run replaces it there. The SRAM macros have a typical
 timing view only, which the constraints derate by 10%, and their power is
 the requirements' estimate. Every figure that passes through a macro (a path
@@ -55,8 +57,8 @@ In scan shift both ports carry the tester's shift clock (section 6).
 2.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals of run release (clean checkout of commit 951261f) at each
-corner are given in the following table, in ps. The rows marked own come
+The clock arrivals of run release 1.1 (clean checkout of commit e4f7eb3) at
+each corner are given in the following table, in ps. The rows marked own come
 from the project's clock-tree check on the routed layout, which reads the
 late arrival at every register and macro clock pin with the derates of the
 constraints. Insertion delay is the latest arrival, skew is the latest less
@@ -69,29 +71,32 @@ and the port register skew over the registers on port paths.
 ===========================================  =========  =========  =========  =====
 Figure                                       SS         TT         FF         Limit
 ===========================================  =========  =========  =========  =====
-core_clk insertion delay, own                312.5 (a)  237.6      196.8      350
-core_clk skew, own                           35.3       27.4       25.5       80
-core_clk mean arrival, own                   291.6      219.1      178.4
-reg_clk insertion delay, own                 296.4      221.0      177.9      420
-reg_clk skew, own                            5.5        4.2        3.4        80
-reg_clk mean arrival, own                    295.4      220.0      177.0
-Crossing skew, own                           -18.6      -10.1      -9.4       80
-core_clk mean arrival, sign-off              278.4      212.1      175.0
-reg_clk mean arrival, sign-off               284.8      212.2      171.3
-core_clk port register skew, sign-off        18.4       18.8       18.6       45.5
-reg_clk port register skew, sign-off         4.7        2.3        1.4        90.9
-Clock skew figure, sign-off                  44.8                             80
-Clock pin slew, sign-off                                36.2                  60
+core_clk insertion delay, own                294.8 (a)  219.1      178.3      350
+core_clk skew, own                           27.1       19.3       18.9       80
+core_clk mean arrival, own                   277.5      208.9      170.1
+reg_clk insertion delay, own                 304.6      227.6      183.5      420
+reg_clk skew, own                            6.1        4.8        4.6        80
+reg_clk mean arrival, own                    303.5      226.4      182.2
+Crossing skew, own                           -35.8      -27.8      -23.6      80
+core_clk mean arrival, sign-off              265.4      202.3      167.0
+reg_clk mean arrival, sign-off               292.6      218.7      176.9
+core_clk port register skew, sign-off        9.0        6.1        9.3        45.5
+reg_clk port register skew, sign-off         4.5        2.4        2.1        90.9
+Clock skew figure, sign-off                  63.2                             80
+Clock pin slew, sign-off                                29.6                  60
 ===========================================  =========  =========  =========  =====
 
-(a) The latest pin at SS is the clock pin of the beam bank macro
-``u_bank_a1.u_macro``, so this figure is an estimate.
+(a) The latest pin at SS is the clock pin of covariance store A's macro
+``u_cov_a.u_macro``, so this figure is an estimate.
 
 The sign-off clock skew figure is the spread of the ``scan_clk`` register
-clock arrivals in shift at SS, where ``scan_clk`` drives both trees. The
-scan lockup latches of chain 5 arrive last and the earliest arrival is in
-projection. In func the larger spread is that of ``reg_clk`` at SS
-(35.4 ps), where the same latches arrive last.
+clock arrivals in shift at SS, where ``scan_clk`` drives both trees. It
+rose from 44.8 ps in release 1.0, and the crossing skew from 18.6 ps,
+because the reg_clk tree now arrives after the core_clk tree: rebuilt with
+the 189 spare flops among its sinks, the core_clk tree's mean arrival at
+the tree stage fell from 301.9 to 289.9 ps, while the reg_clk port delay
+kept its seven buffers and arrived at 301.6 ps. The 189 spare flops are
+sinks of ``core_clk`` and count in its skew.
 
 3 Resets
 ========
@@ -149,7 +154,8 @@ Resets             both              909 ps from the
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following table, in ps, from run release (clean checkout of commit 951261f).
+following table, in ps, from run release (release 1.0, clean checkout of
+commit 951261f); they were not measured again on release 1.1.
 They were found by timing the paths from each interface's input ports and to
 its output ports in the sign-off database with the sign-off parasitics and
 the constraints of each mode. Setup is at SS, hold is the worse of SS and
@@ -207,8 +213,8 @@ the drop given below.
 5.3 IR Drop and Power
 ---------------------
 
-The static drop and the workload power of run release (clean checkout of
-commit 951261f) are given in the following table. The power is that of the
+The static drop and the workload power of run release 1.1 (clean checkout
+of commit e4f7eb3) are given in the following table. The power is that of the
 final netlist with its parasitics at TT in mode func, with switching
 activity from the simulator's run of the bench run ``workload`` (three
 resource pairs back to back) on the final netlist. That run has no cell
@@ -218,17 +224,17 @@ a 0.70 V supply.
 ========================  ===========================  =====
 Figure                    Value                        Limit
 ========================  ===========================  =====
-Static drop, VDD          10.3 mV, 1.47% (est.)        2.5%
-Static drop, VSS          7.63 mV, 1.09% (est.)        2.5%
+Static drop, VDD          10.3 mV, 1.46% (est.)        2.5%
+Static drop, VSS          7.61 mV, 1.09% (est.)        2.5%
 Worst point of both       ``u_accumulator.u_macro``
-Total power               72.0 mW (est.)
+Total power               73.3 mW (est.)
 Macros                    41.4 mW (est.)
-Sequential cells          16.2 mW
-Combinational cells       8.4 mW
-Clock network             6.0 mW
+Sequential cells          16.5 mW
+Combinational cells       8.7 mW
+Clock network             6.8 mW
 Leakage, included above   1.2 mW
 Length of the workload    121,221 ns
-Energy of the workload    8,728 nJ (est.)
+Energy of the workload    8,888 nJ (est.)
 ========================  ===========================  =====
 
 The macro power rests only on the macros' Liberty views and the
@@ -251,8 +257,8 @@ on the north edge. SDFH has only an inverted output, so a chain of odd
 length inverts. Where a chain passes between the ``core_clk`` and
 ``reg_clk`` trees it has a lockup latch (``DLLx1``), clocked by the
 launching flop's clock and open while that clock is low. The chains of run
-release (clean checkout of commit 951261f) are given in the following
-table. Pin x is the distance of ``scan_in[i]`` and ``scan_out[i]`` from the
+release 1.1 (clean checkout of commit e4f7eb3) are given in the following
+table; the 189 spare flops are in none of them (section 9.1). Pin x is the distance of ``scan_in[i]`` and ``scan_out[i]`` from the
 die's west edge.
 
 =====  ======  =======  ==============  ======================
@@ -263,7 +269,7 @@ Chain  Flops   Inverts  Lockup latches  Pin x (um), in and out
 2      1,036   no       0               42.300, 43.308
 3      1,035   yes      0               59.436, 60.396
 4      1,036   no       0               76.524, 77.532
-5      1,036   no       26              93.660, 94.668
+5      1,036   no       18              93.660, 94.668
 6      1,035   yes      2               110.748, 111.756
 7      1,036   no       0               127.884, 128.892
 8      1,036   no       0               145.020, 145.980
@@ -282,7 +288,7 @@ enables every clock gate through its test input. ``scan_en`` enters at
 the middle of the north edge and drives a buffer tree to every scan flop.
 ``scan_out`` is tied low in the RTL and driven by the chains only in the
 layout, so the netlist before scan insertion shows it as 0. The project's
-scan shift check simulated the final netlist of run release through every
+scan shift check simulated the final netlist of run release 1.1 through every
 chain and flushed each with the traced length and inversion.
 
 7 Pins, Layers and Keep-Outs
@@ -292,7 +298,7 @@ chain and flushed each with the traced length and inversion.
 --------
 
 The ports are placed by interface on the edges in the following table, from
-the layout of run release (clean checkout of commit 951261f). Distances run
+the layout of run release 1.1 (clean checkout of commit e4f7eb3). Distances run
 from the die's lower left corner. No pin is within 2 um of a corner.
 
 =================  ====================================  ======  =====  =====  =================================
@@ -314,19 +320,19 @@ Supply             VDD, VSS                              Top     M9     100    E
 ----------
 
 The block uses the layers in the following table. The wire lengths are
-those of the routed layout of run release (clean checkout of commit
-951261f).
+those of the routed layout of run release 1.1 (clean checkout of commit
+e4f7eb3).
 
 =====  ===========================================  ===============
 Layer  Use                                          Signal wire (um)
 =====  ===========================================  ===============
 M1     Cell pins and supply rails                   0
-M2     Signals, supply rails                        100,617
-M3     Signals                                      155,732
-M4     Signals, macro pins and supply stripes       101,557
-M5     Signals, clock tree, supply straps           73,929
-M6     Signals, clock tree, supply straps           50,119
-M7     Signals, clock tree, supply straps           22,620
+M2     Signals, supply rails                        101,077
+M3     Signals                                      156,976
+M4     Signals, macro pins and supply stripes       103,360
+M5     Signals, clock tree, supply straps           74,796
+M6     Signals, clock tree, supply straps           52,274
+M7     Signals, clock tree, supply straps           25,284
 M8     Supply only                                  0
 M9     Supply only, the block's supply pins         0
 =====  ===========================================  ===============
@@ -382,8 +388,8 @@ pins of both netlists and both Liberty models against each other, that
 FF clock-to-output lies below SS on every output, the SPEF's nets against
 the DEF's routed nets, the SDC's clocks and port delays, and that each
 port's worst setup and hold slack in the models is within 2 ps of the flat
-layout's under the same constraints. In run release all 61 of its checks
-passed, with the models' port slacks at most 0.81 ps (SS) and 0.46 ps (FF)
+layout's under the same constraints. In run release 1.1 all 61 of its checks
+passed, with the models' port slacks at most 0.85 ps (SS) and 0.47 ps (FF)
 from the flat layout's, the reset bounds aside.
 
 The following is not checked on the views. The GDS copy gets no DRC or LVS

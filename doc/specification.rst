@@ -426,9 +426,10 @@ covariance store (166.6 um), which stands upright because a 90-degree turn
 would cross its M4 supply stripes with the M5 straps. The core is therefore
 the smallest 1.6:1 rectangle that holds it, 618 rows (166.86 um) by
 269.568 um, in a die of 273.888 x 171.180 um. At RTL freeze its starting
-utilization was 51.5%. The netlist of the release (run release, commit
+utilization was 51.5%. The netlist of release 1.0 (run release, commit
 951261f) starts at 51.29% and ends at 53.18% after repair, the clock tree
-and fill. Even with the core margin taken to zero, a 1.6:1 outline that
+and fill; release 1.1 (run release 1.1, commit e4f7eb3), with the spare
+cells, starts at 51.69% and ends at 54.07%. Even with the core margin taken to zero, a 1.6:1 outline that
 holds the store (a core of 266.976 x 166.86 um) gives that netlist at most
 51.8%, so the 53% target is out of reach without padding, and the miss is
 listed as pending.
