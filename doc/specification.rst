@@ -486,20 +486,20 @@ The requirements name three risks of the design:
   loop.
 
 The design decision taken for each risk, and the figure measured on run
-release (clean checkout of commit 951261f) by the whole sign-off run and the
-project's checks, are given in the following table. The clock figures of
+release 1.1 (clean checkout of commit e4f7eb3) by the whole sign-off run and
+the project's checks, are given in the following table. The clock figures of
 every corner are given in the integration notes, section 2.2.
 
 =========  ==================================================  ========================================
-Risk       Design decision                                     Measured in run release (commit 951261f)
+Risk       Design decision                                     Measured in run release 1.1 (e4f7eb3)   
 =========  ==================================================  ========================================
-Clock      The core clock enters at the southwest corner       core_clk insertion delay 312.5 ps and
-           and must pass the covariance stores to reach the    skew 35.3 ps at SS, against 350 ps and
+Clock      The core clock enters at the southwest corner       core_clk insertion delay 294.8 ps and
+           and must pass the covariance stores to reach the    skew 27.1 ps at SS, against 350 ps and
            lanes in the center and east. The tree is the       80 ps. The delay is an estimate, since
            builder's, from one LVT root buffer at the corner,  its latest pin is a macro clock pin.
-           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 296.4 ps
+           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 304.6 ps
            at twice the spacing and a skew bound of 50 ps,     against 420 ps. Crossing skew at most
-           which keeps a reserve for routing. Each macro       18.6 ps, at SS.
+           which keeps a reserve for routing. Each macro       35.8 ps, at SS.
            clock pin has a buffer of its own, and the
            reg_clk tree is delayed at its port to the mean
            arrival of the core tree. Skew is measured over
@@ -507,10 +507,10 @@ Clock      The core clock enters at the southwest corner       core_clk insertio
            clock pin.
 Broadcast  Each beam bank and covariance store feeds all       Worst setup slack from a bank or store
            three lanes. Every wrapper registers the macro's    read data register to a lane register
-           read data next to the macro, and that register      475.5 ps at SS (u_cov_a to lane 2).
-           drives the lanes over one full cycle. Each lane     Worst hold slack 16.8 ps at FF, on a
-           captures the words it needs into registers of its   scan input (u_cov_a to lane 0), and
-           own, with strobes that the sequencer gives it       32.2 ps on a data input.
+           read data next to the macro, and that register      485.9 ps at SS (u_bank_a0 to lane 1).
+           drives the lanes over one full cycle. Each lane     Worst hold slack 21.8 ps at FF, on a
+           captures the words it needs into registers of its   scan input (u_bank_b1 to lane 0), and
+           own, with strobes that the sequencer gives it       22.1 ps on a data input.
            alone (section 8.3), and its arithmetic starts
            from that copy.
 Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of csi_select held in

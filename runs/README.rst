@@ -44,6 +44,12 @@ pass6 route  aad5cff  Detailed route  +23.7      0           +13.3       0      
 pass6 sign   aad5cff  Sign-off part   +30.0      0           +12.2       n/a        n/a
 release      951261f  Sign-off        +30.0      0           +12.2       0          0       14,070
 eco trial    85fa337  Sign-off part   +30.0      0           +17.0       n/a        0       14,221
+spares       6084c84  Sign-off        +25.6      0           +1.9        0          0       14,425
+margins      8012033  Detailed route  +16.4      0           +13.3       n/a        2       n/a
+grt40        c468579  Sign-off part   +41.3      0           +1.8        0          0       14,471
+eco 1.1      9b243d7  Sign-off part   +41.3      0           +3.0        n/a        0       14,472
+rc 1.1       c468579  Sign-off        +41.3      0           +1.8        0          0       14,471
+release 1.1  e4f7eb3  Sign-off        +41.3      0           +1.8        0          0       14,471
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -63,4 +69,8 @@ third_pass.rst          Wire values fitted by layer, delay cells and slew target
 release.rst             Release 1.0: the whole sign-off run on a clean checkout, its figures and worst paths
 release_paths.rst       Closure path tables of run release, written by ``make closure-paths``
 eco_trial.rst           First run of the ECO stage, on the release database
+spares.rst              Spare cells in: runs spares, margins and grt40, the spare check on a bad input
+eco_bounded.rst         The causes of the trial's buffers, the bounded ECO stage's no-change and trial runs
+release_1_1.rst         Release 1.1: the whole sign-off run on a clean checkout and the release bars run
+release_1_1_paths.rst   Closure path tables of run release 1.1, written by ``make closure-paths``
 ======================  ==========================================================
