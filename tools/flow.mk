@@ -110,9 +110,10 @@ $(OUT)/equivalence/pass: $(STAMPS)/equivalence
 # ============================================================================
 # Four-state reset simulation (poppy)
 # ============================================================================
-XCHECK_FILES = $(RTL) tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
-               tb/models/fakeram7_2048x39.sv tb/models/fakeram7_64x21.sv \
-               tb/models/ICGx1_ASAP7_75t_L.sv tb/xcheck_tb.sv
+TB_DIR ?= tb
+XCHECK_FILES = $(RTL) $(TB_DIR)/models/fakeram_256x64.sv $(TB_DIR)/models/fakeram7_128x64.sv \
+               $(TB_DIR)/models/fakeram7_2048x39.sv $(TB_DIR)/models/fakeram7_64x21.sv \
+               $(TB_DIR)/models/ICGx1_ASAP7_75t_L.sv $(TB_DIR)/xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(OUT)/checks
@@ -121,3 +122,49 @@ xcheck:
 	  || { tail -20 $(OUT)/checks/xcheck.log; exit 1; }
 	@grep -q "^XCHECK PASS" $(OUT)/checks/xcheck.log || { tail -20 $(OUT)/checks/xcheck.log; exit 1; }
 	@grep "^XCHECK" $(OUT)/checks/xcheck.log
+
+# ============================================================================
+# Metal ECO (gatesyn, laypnr)
+# ============================================================================
+# Needs from the Makefile: ECO_BUILD, ECO_SRC, ECO_SYNTH, ECO_OUT, ECO_RTL, BASE_OUT,
+# METAL_PATCH, the reserves, modes and corners.
+$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json $(SETUP)/setup.tcl FORCE
+	$(call stamp,tools/synth.tcl $(ECO_RTL) $(SDC) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(SYNTH_VERSION) LANES=$(LANES))
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_SYNTH)/logs
+	$(call run_logged,env $(SYNTH_ENV) SYNTH_FILES="$(ECO_RTL)" SYNTH_OUT=$(ECO_SYNTH) gatesyn tools/synth.tcl,$(ECO_SYNTH)/logs/1_synth.log)
+
+# The base database is the one that make builds from release 1.1's inputs,
+# and must be that release's (eco/base.md5 holds its DEF's digest).
+$(ECO_BUILD)/stamps/metal: $(BASE_OUT)/6_final.odb FORCE
+	$(call stamp,$(BASE_OUT)/6_final.odb $(METAL_PATCH) eco/base.md5 flow/$(BLOCK)/metal.tcl $(SDC) $(FLOW_LIB) \
+	  flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+
+$(ECO_OUT)/7_metal.odb: $(ECO_BUILD)/stamps/metal
+	@mkdir -p $(ECO_OUT)/logs
+	@base=$$(md5sum < $(BASE_OUT)/6_final.def | cut -d' ' -f1); \
+	if [ "$$base" != "$$(cut -d' ' -f1 eco/base.md5)" ]; then \
+	  echo "metal: $(BASE_OUT)/6_final.def has md5 $$base, not release 1.1's $$(cat eco/base.md5)"; exit 1; fi
+	$(call run_logged,env $(STAGE_ENV) FLOW_OUT=$(ECO_OUT) REPORTS_DIR=$(ECO_OUT)/reports FLOW_STAGE=7_metal \
+	  FLOW_INPUT=$(BASE_OUT)/6_final.odb FLOW_CLOCK_TREE=1 METAL_PATCH=$(METAL_PATCH) \
+	  FLOW_SCRIPTS="flow/$(BLOCK)/metal.tcl" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(ECO_OUT)/logs/7_metal.log)
+	@grep "^metal:" $(ECO_OUT)/logs/7_metal.log
+
+$(ECO_OUT)/7_metal.def $(ECO_OUT)/7_metal.gds $(ECO_OUT)/7_metal.v $(ECO_OUT)/7_metal.spef: $(ECO_OUT)/7_metal.odb ;
+
+$(ECO_OUT)/timing/pins.tsv: $(ECO_OUT)/7_metal.odb flow/$(BLOCK)/metal_timing.tcl FORCE
+	@mkdir -p $(@D)
+	@status=0; \
+	for mode in $(METAL_MODES); do for corner in $(METAL_CORNERS); do \
+	  env METAL_SETUP=$(SETUP)/setup.tcl METAL_THREADS=$(THREADS) METAL_MODE=$$mode METAL_CORNER=$$corner \
+	    METAL_SETUP_RESERVE=$(METAL_SETUP_RESERVE) METAL_HOLD_RESERVE=$(METAL_HOLD_RESERVE) \
+	    METAL_LAYOUT=$(ECO_OUT)/7_metal.odb METAL_SPEF=$(ECO_OUT)/7_metal.spef METAL_PATCH=$(METAL_PATCH) \
+	    METAL_RESULTS=$(@D)/$$mode.$$corner.tsv \
+	    laypnr -threads $(THREADS) -exit flow/$(BLOCK)/metal_timing.tcl > $(@D)/$$mode.$$corner.log 2>&1 \
+	    || { tail -3 $(@D)/$$mode.$$corner.log; status=1; }; \
+	  grep "^metal timing:" $(@D)/$$mode.$$corner.log; \
+	done; done; \
+	[ $$status -eq 0 ] || exit 1; \
+	{ head -1 $(@D)/func.SS.tsv; for f in $(foreach m,$(METAL_MODES),$(foreach c,$(METAL_CORNERS),$(@D)/$(m).$(c).tsv)); do \
+	  tail -n +2 $$f; done; } > $@

@@ -18,14 +18,14 @@ VIEW_FILES := $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v $(
               $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEWS)/$(BLOCK).$(VIEW_MODEL_MODE).$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc)
 
-VIEW_ENV = VIEW_SETUP=$(SETUP)/setup.tcl VIEW_THREADS=$(THREADS) VIEW_DEF=$(OUT)/6_final.def
+VIEW_ENV = VIEW_SETUP=$(SETUP)/setup.tcl VIEW_THREADS=$(THREADS) VIEW_DEF=$(OUT)/$(LAYOUT).def
 
 .PHONY: views
 
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEW_CORRELATION)/flat_$(corner).txt \
        $(VIEW_CORRELATION)/model_$(corner).txt)
-	$(PYTHON) signoff/checks/views.py --views $(VIEWS) --block $(BLOCK) --def $(OUT)/6_final.def \
-	  --gds $(OUT)/6_final.gds --grid flow/$(BLOCK)/pdn.tcl --config $(CONFIG) --correlation $(VIEW_CORRELATION)
+	$(PYTHON) signoff/checks/views.py --views $(VIEWS) --block $(BLOCK) --def $(OUT)/$(LAYOUT).def \
+	  --gds $(OUT)/$(LAYOUT).gds --grid flow/$(BLOCK)/pdn.tcl --config $(CONFIG) --correlation $(VIEW_CORRELATION)
 
 # ============================================================================
 # Stamps
@@ -34,26 +34,26 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEW_CORRELATION)/
 # content alone.
 .PRECIOUS: $(STAMPS)/views-model-% $(STAMPS)/views-sdc-%
 
-$(STAMPS)/views-parasitics: $(OUT)/6_final.def FORCE
-	$(call stamp,$(OUT)/6_final.def $(VIEW_SCRIPTS) flow/views/extract.tcl $(SETUP)/setup.tcl \
+$(STAMPS)/views-parasitics: $(OUT)/$(LAYOUT).def FORCE
+	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEW_SCRIPTS) flow/views/extract.tcl $(SETUP)/setup.tcl \
 	  $(SETUP)/stamp,$(EXTRACT_VERSION))
 
-$(STAMPS)/views-abstract: $(OUT)/6_final.def FORCE
-	$(call stamp,$(OUT)/6_final.def $(VIEW_SCRIPTS) flow/views/abstract.tcl $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
+$(STAMPS)/views-abstract: $(OUT)/$(LAYOUT).def FORCE
+	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEW_SCRIPTS) flow/views/abstract.tcl $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
 
-$(STAMPS)/views-model-%: $(OUT)/6_final.def $(VIEWS)/$(BLOCK).%.spef FORCE
-	$(call stamp,$(OUT)/6_final.def $(VIEWS)/$(BLOCK).$*.spef $(SDC) $(VIEW_SCRIPTS) flow/views/model.tcl \
+$(STAMPS)/views-model-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).%.spef FORCE
+	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).$*.spef $(SDC) $(VIEW_SCRIPTS) flow/views/model.tcl \
 	  flow/views/view_sdc.py $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $*)
 
-$(STAMPS)/views-sdc-%: $(OUT)/6_final.def $(VIEWS)/$(BLOCK).SS.spef FORCE
-	$(call stamp,$(OUT)/6_final.def $(VIEWS)/$(BLOCK).SS.spef $(SDC) $(VIEW_SCRIPTS) flow/views/constraints.tcl \
+$(STAMPS)/views-sdc-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).SS.spef FORCE
+	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).SS.spef $(SDC) $(VIEW_SCRIPTS) flow/views/constraints.tcl \
 	  $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $*)
 
 # ============================================================================
 # Views
 # ============================================================================
 # Layout, as the sign-off reads it
-$(VIEWS)/$(BLOCK).gds: $(OUT)/6_final.gds
+$(VIEWS)/$(BLOCK).gds: $(OUT)/$(LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
