@@ -30,15 +30,39 @@ ECO_TCL       ?= tools/eco_hold.tcl flow/$(BLOCK)/eco.tcl
 SCAN_TCL      ?= $(wildcard flow/scan/*.tcl)
 CHECK_FLOORPLAN ?= flow/check_floorplan.py
 
+# The layout that views, checks and pictures read, and where its floorplan
+# and spare plan stand. The ECO's recursive calls set all three.
+LAYOUT        ?= 6_final
+FLOORPLAN_OUT ?= $(OUT)
+
 # The RTL's own LANES stands unless one is given here.
 LANES ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench ci signoff closure-paths eco eco-probe synth-lanes check-spares clean FORCE
+        bench bench-eco benches ci signoff closure-paths eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
+
+# Metal ECO of release 1.2: sources, layout and configuration (rules at the
+# end of this file and in tools/flow.mk)
+ECO_NAME     := pair_done
+ECO_BUILD    := $(BUILD)/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_SYNTH    := $(ECO_BUILD)/synth
+ECO_OUT      := $(ECO_BUILD)/$(BLOCK)
+ECO_CONFIG   := signoff/$(BLOCK)_eco.toml
+ECO_PATCH    := eco/$(ECO_NAME).patch
+METAL_PATCH  := eco/$(ECO_NAME).eco
+BASE_OUT     := $(BUILD)/$(BLOCK)
+ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SOURCES  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) doc/specification.rst \
+                doc/interface.rst $(DESIGN)
+METAL_SETUP_RESERVE ?= 7
+METAL_HOLD_RESERVE  ?= 3
+METAL_MODES   := func shift
+METAL_CORNERS := SS FF
 
 include tools/flow.mk
 include tools/views.mk
@@ -172,35 +196,43 @@ check-floorplan: $(OUT)/3_place.def
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
+# The patched bench on the patched RTL of the metal ECO
+bench-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants
+
+# Both benches side by side, each with its own threads
+benches:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench bench-eco
+
 # The project's own checks of the routed layout, each run even when an
 # earlier one fails. stage-margins reads the sign-off report, so it comes
 # after the sign-off run.
 CHECKS_DIR := $(OUT)/checks
 CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares
 
-check-clock-tree: final
-	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/6_final.def --spef $(CHECKS_DIR)/6_final.spef --logs $(CHECKS_DIR)
+check-clock-tree: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef --logs $(CHECKS_DIR)
 
-check-slvt: final
-	$(PYTHON) signoff/checks/slvt_share.py --def $(OUT)/6_final.def
+check-slvt: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/slvt_share.py --def $(OUT)/$(LAYOUT).def
 
-check-utilization: final
-	$(PYTHON) signoff/checks/utilization.py --def $(OUT)/2_floorplan.def --final $(OUT)/6_final.def
+check-utilization: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/utilization.py --def $(FLOORPLAN_OUT)/2_floorplan.def --final $(OUT)/$(LAYOUT).def
 
-check-layer-rc: final
-	$(PYTHON) signoff/checks/layer_rc.py --def $(OUT)/6_final.def --spef $(CHECKS_DIR)/6_final.spef \
+check-layer-rc: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/layer_rc.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef \
 	  --fit $(CHECKS_DIR)/layer_rc_fit.tcl --logs $(CHECKS_DIR)
 
-check-scan-shift: final
-	$(PYTHON) signoff/checks/scan_shift.py --netlist $(OUT)/6_final.v --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+check-scan-shift: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/scan_shift.py --netlist $(OUT)/$(LAYOUT).v --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
 
-check-spares: final
-	$(PYTHON) signoff/checks/spares.py --def $(OUT)/6_final.def --plan $(OUT)/reports/spares_plan.tsv
+check-spares: $(OUT)/$(LAYOUT).def
+	$(PYTHON) signoff/checks/spares.py --def $(OUT)/$(LAYOUT).def --plan $(FLOORPLAN_OUT)/reports/spares_plan.tsv
 
 check-stage-margins:
 	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff build/signoff/$(BLOCK)/report.json
 
-checks: final
+checks: $(OUT)/$(LAYOUT).def
 	@passed=0; failed=0; failures=""; \
 	for step in $(CHECK_STEPS); do \
 	  echo "==== $$step"; \
@@ -212,12 +244,60 @@ checks: final
 	[ $$failed -eq 0 ]
 
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+# The base layout of release 1.1 is signed off first, then the metal ECO of
+# release 1.2 with its own configuration.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-stage-margins || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# ============================================================================
+# Metal ECO (release 1.2)
+# ============================================================================
+# The released rtl/, tb/, model/ and doc/ stay those of release 1.1. The
+# change's sources are a copy with eco/pair_done.patch applied, and its
+# layout is release 1.1's routed database with eco/pair_done.eco applied
+# in metal alone. The base DEF must be the release's own.
+.PHONY: eco-src eco-synth metal metal-timing signoff-eco checks-eco views-eco
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/stamps/src: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) flow/eco_design.py,)
+
+# The copy's design.json names its own files, so that sign-off reads them
+# from the project's root.
+$(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	mv $(ECO_SRC)/$(DESIGN) $(ECO_SRC)/design.source.json
+	$(PYTHON) flow/eco_design.py $(ECO_SRC)/design.source.json --prefix $(ECO_SRC) --out $@
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+
+metal: $(ECO_OUT)/7_metal.odb
+
+# Slack of every changed pin in both modes at SS and FF, before sign-off
+metal-timing: $(ECO_OUT)/timing/pins.tsv
+
+checks-eco: $(ECO_OUT)/7_metal.odb $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) LAYOUT=7_metal FLOORPLAN_OUT=$(BASE_OUT) \
+	  RTL="$(ECO_RTL)" TB_DIR=$(ECO_SRC)/tb CONFIG=$(ECO_CONFIG)
+
+views-eco: $(ECO_OUT)/7_metal.odb
+	$(MAKE) --no-print-directory views OUT=$(ECO_OUT) LAYOUT=7_metal CONFIG=$(ECO_CONFIG)
+
+signoff-eco: $(ECO_OUT)/7_metal.odb $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory metal-timing || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # Path tables of the closure record, from the last whole sign-off run
@@ -230,7 +310,7 @@ closure-paths:
 # ============================================================================
 # Every step runs even when an earlier one fails, so that one landing shows
 # all that is broken; the last line counts the steps.
-CI_STEPS := bench place equivalence early check-floorplan
+CI_STEPS := benches place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \

@@ -8,9 +8,9 @@ PICTURE_LIB   := flow/pictures/layout_data.py flow/pictures/canvas.py
 
 .PHONY: pictures
 
-$(PICTURES)/%.png: flow/pictures/%.py $(PICTURE_LIB) $(OUT)/6_final.def $(SETUP)/setup.tcl
+$(PICTURES)/%.png: flow/pictures/%.py $(PICTURE_LIB) $(OUT)/$(LAYOUT).def $(SETUP)/setup.tcl
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pictures/$*.py --def $(OUT)/6_final.def --setup $(SETUP)/setup.json --run "$(PICTURE_RUN)" --out $@
+	$(PYTHON) flow/pictures/$*.py --def $(OUT)/$(LAYOUT).def --setup $(SETUP)/setup.json --run "$(PICTURE_RUN)" --out $@
 
 pictures: $(foreach name,$(PICTURE_NAMES),$(PICTURES)/$(name).png)
 	cp $^ doc/

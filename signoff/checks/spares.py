@@ -7,7 +7,9 @@
 # reads a layout's DEF and fails when a planned spare is missing, moved,
 # turned or resized, when the clusters of the plan differ in their mix, or
 # when a standard cell lies more than 30 um (Manhattan, centre to centre)
-# from the nearest complete cluster. It prints the spares by type.
+# from the nearest complete cluster. It prints the spares by type, with
+# those that a metal change has taken (an output on a net other than its
+# cluster's tie nets) and those left.
 import argparse
 import re
 from collections import Counter
@@ -19,6 +21,8 @@ NAME = "spares"
 LIMIT_UM = 30.0
 PLACE_TOLERANCE_UM = 0.0005
 PREFIX = "spare_"
+OUTPUT_PINS = {"Y", "QN", "GCLK"}
+TIE_NET = re.compile(r"^spare_\d+_(hi|lo)$")
 
 
 def read_plan(path):
@@ -70,6 +74,27 @@ def read_components(path):
     if len(components) != int(section.group(1)):
         fail(NAME, f"{path}: COMPONENTS declares {section.group(1)}, read {len(components)}")
     return components
+
+
+def used_spares(path):
+    """Spares with an output on a net other than a cluster's tie net."""
+    text = need_file(NAME, path).read_text()
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(NAME, f"{path}: no NETS section")
+    used = set()
+    for entry in section.group(2).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)$", entry, re.S)
+        if not match:
+            continue
+        net, rest = match.groups()
+        if TIE_NET.match(net.replace("\\", "")):
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0]):
+            instance = instance.replace("\\", "")
+            if instance.startswith(PREFIX) and pin in OUTPUT_PINS:
+                used.add(instance)
+    return used
 
 
 def main():
@@ -140,10 +165,15 @@ def main():
         fail(NAME, f"{args.def_file} has no standard cell")
 
     counts = Counter(components[name][0] for name in components if name.startswith(PREFIX))
+    used = used_spares(args.def_file)
+    used_counts = Counter(components[name][0] for name in used if name in components)
     print(f"{NAME}: {len(mixes)} clusters planned, {len(boxes)} complete, "
-          f"{sum(counts.values())} spare cells in {args.def_file}")
+          f"{sum(counts.values())} spare cells in {args.def_file}, {len(used)} used by a metal change")
+    print(f"  {'master':24} {'placed':>6} {'used':>5} {'left':>5}")
     for master, count in sorted(counts.items()):
-        print(f"  {master:24} {count:5d}")
+        print(f"  {master:24} {count:6d} {used_counts[master]:5d} {count - used_counts[master]:5d}")
+    for name in sorted(used):
+        print(f"  used: {name}")
     print(f"{NAME}: {cells} standard cells, farthest {worst:.1f} um from a complete cluster ({worst_cell})")
     if worst > LIMIT_UM:
         problems.append(f"{worst_cell} is {worst:.1f} um from the nearest complete cluster, over {LIMIT_UM:.0f} um")
