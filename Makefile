@@ -57,7 +57,7 @@ ECO_PATCH    := eco/$(ECO_NAME).patch
 METAL_PATCH  := eco/$(ECO_NAME).eco
 BASE_OUT     := $(BUILD)/$(BLOCK)
 ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_SOURCES  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) doc/specification.rst \
+ECO_SOURCES  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) tb/README.rst doc/specification.rst \
                 doc/interface.rst $(DESIGN)
 METAL_SETUP_RESERVE ?= 7
 METAL_HOLD_RESERVE  ?= 3

@@ -24,8 +24,16 @@ spare_30_nand_a            B     new:eco_last_report                   -
 spare_30_nand_a            Y     new:eco_pair_accept_n                 fourth report not accepted
 rebuffer5913               A     new:eco_pair_accept_n                 head of the existing repeater chain to the pair toggle
 
-# Pair toggle cleared by the register reset alone, and no core reset mask
-_135025_                   C     pin:rebuffer333/Y                     synchronized register reset, asserted high
+# Pair toggle cleared by the register reset alone, and no core reset mask.
+# The toggle's next state is built anew beside it, so that the core reset
+# net, a long one, keeps its wires: its old gate is left without a load.
+spare_07_xnor              A     pin:_100944_/Y                        pair toggle
+spare_07_xnor              B     pin:rebuffer1336/Y                    fourth report accepted
+spare_07_xnor              Y     new:eco_toggle_next_n                 next state of the pair toggle, low true
+spare_07_nor_a             A     new:eco_toggle_next_n                 -
+spare_07_nor_a             B     pin:rebuffer333/Y                     synchronized register reset, asserted high
+spare_07_nor_a             Y     new:eco_toggle_next                   next state of the pair toggle
+u_sequencer.pair_done_toggle_q$_DFF_P_ D  new:eco_toggle_next          -
 _101125_                   C     net:spare_07_hi                       pair event no longer masked by core reset
 
 # ID bits 11:8 read the metal revision 1: bit 8 is set for word 0
@@ -35,10 +43,6 @@ spare_07_sel               B1    net:spare_07_lo                       -
 spare_07_sel               B2    net:spare_07_lo                       -
 spare_07_sel               Y     new:eco_read_bit8_n                   read value bit 8 with the revision, low true
 _101091_                   A1    new:eco_read_bit8_n                   read data bit 8 load
-
-# A neighbour of net3114 beside rebuffer3114: with only the touched nets
-# drawn again, the router cleared a via spacing conflict there by moving it
-reroute                    -     net:net7371                           neighbour of the core reset net that loses the toggle
 
 # Shift-mode hold of the register file's inputs: release 1.1 met it by 1.8
 # ps at FF without aiming at it, and the rerouted wires beside the register
