@@ -41,7 +41,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench bench-eco benches ci signoff closure-paths eco eco-probe synth-lanes check-spares clean FORCE
+        bench bench-eco benches ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
@@ -304,6 +304,16 @@ signoff-eco: $(ECO_OUT)/7_metal.odb $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/design.jso
 RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
 closure-paths:
 	$(PYTHON) flow/reports/closure_paths.py --signoff build/signoff/$(BLOCK) --run "$(RUN)" --work $(OUT)/closure_paths
+
+# Worst port slacks of each interface, from the last whole sign-off run of
+# the base layout or of the ECO's
+boundary:
+	$(PYTHON) flow/reports/boundary.py --signoff build/signoff/$(BLOCK) --def $(OUT)/6_final.def \
+	  --work $(OUT)/boundary --run "$(RUN)" --threads $(THREADS)
+
+boundary-eco:
+	$(PYTHON) flow/reports/boundary.py --signoff build/signoff/$(BLOCK)_eco --def $(ECO_OUT)/7_metal.def \
+	  --work $(ECO_OUT)/boundary --run "$(RUN)" --threads $(THREADS)
 
 # ============================================================================
 # Continuous integration

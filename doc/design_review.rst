@@ -93,3 +93,38 @@ S5   Equal scores from rank-2 precoders with the  Moderate  Hypothesis numbering
      same W W^H have no defined winner                      number wins, arithmetic bit-exact            siblings score alike and the lower index is
                                                                                                          reported, and bench run ties
 ===  ===========================================  ========  ===========================================  ==================================================
+
+4 Cases of the Release 1.2 Change
+=================================
+
+The metal-only change of release 1.2 (PAIR_DONE on the acceptance of a
+pair's fourth report) was reviewed in the same way, against the requirements,
+the change and the released design. Back-pressure across pairs, ABORT with a
+presented report, the register reset alone and the size of the patch held.
+The three cases that failed, and how the change answers them, are given in
+the following table.
+
+===  ===========================================  ========  ===========================================  ==================================================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==================================================
+E1   A new path from rpt_ready into the pair      Serious   The stage-margin check stays the base        The metal stage's pin timing (make metal-timing)
+     toggle that meets sign-off at +20 ps would             flow's and runs on the base layout. The      in both modes at SS and FF, and the ECO's
+     read as drift in the stage-margin check,               ECO's new paths are timed in the stage       sign-off run, compared path by path in
+     which compares the base's stages                       before sign-off, at sign-off's bar plus      runs/metal_eco.rst. The acceptance path met
+                                                            7 ps (setup) and 3 ps (hold), at every       +63.7 ps in the stage at func SS, so the spare
+                                                            changed pin and over the whole design        flop fallback was not needed
+E2   A fourth report accepted in the cycles       Serious   The pair toggle is cleared by the register   Bench case report_reset: E swept from 6 edges
+     around a core reset is never counted:                  reset alone and the register side no         before to 4 after the handshake, and 1 before
+     the toggle is reset, or its event masked               longer masks it with the core reset, so      to 1 after a held report, in both reg_clk
+     by core_reset_active at every later                    every accepted fourth report counts. The     phases; PAIR_COUNT must equal the fourth reports
+     register-side sample                                   offered gate of rpt_valid with the           accepted. It fails on release 1.1 at E = A - 1
+                                                            synchronized reset was timed at -196 ps at   and passes on release 1.2
+                                                            the port, since the reset tree reaches
+                                                            select 760 ps after the clock, so rpt_valid
+                                                            falls at E + 1 as before, and a report
+                                                            accepted at E + 1 counts
+E3   Release figures recorded in a tree other     Moderate  The figures of both configurations are       The release 1.2 record (runs/release_1_2.rst)
+     than the one judged, so that --release on              recorded on a candidate and committed
+     the ECO configuration has none to compare              before the release commit, and --release
+                                                            is then run on a clean checkout of it
+===  ===========================================  ========  ===========================================  ==================================================

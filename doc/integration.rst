@@ -412,31 +412,33 @@ after the base layers are fixed can be made in metal only. The floorplan
 stage places them (``flow/tomcod_csi/spares.tcl``) after the taps and the
 supply grid and before any logic, on legal sites, LOCKED, so that placement,
 repair and legalization work around them. Each cluster is one set of the
-cells in the following table, in two abutted rows of 5.508 x 0.54 um.
+cells in the following table, in two abutted rows of 5.508 x 0.54 um. The
+cells that the metal change of release 1.2 uses (section 9.3) and those
+left are counted by the spare-cell check on its layout.
 
-=====================  =====  ======  ==================================================
-Cell                   Each   Total   Use
-=====================  =====  ======  ==================================================
-NAND2xp5_ASAP7_75t_L   2      126     Compare and saturation terms
-NOR2xp67_ASAP7_75t_L   2      126     Compare and saturation terms
-AOI21xp5_ASAP7_75t_L   1      63      Compound gates of a compare or a next-state term
-OAI21xp5_ASAP7_75t_L   1      63
-AOI22xp5_ASAP7_75t_L   1      63
-OAI22xp5_ASAP7_75t_L   1      63
-XOR2xp5_ASAP7_75t_L    1      63      Equality compare, parity, an increment's sum bit
-XNOR2xp5_ASAP7_75t_L   1      63
-AO22x1_ASAP7_75t_L     1      63      Two-way select (with an inverter on its select)
-INVx1_ASAP7_75t_L      2      126     Select inversion, polarity
-INVx4_ASAP7_75t_L      1      63      Inverter of the higher drive
-BUFx2_ASAP7_75t_L      1      63      Buffers of two drives, for timing
-BUFx4_ASAP7_75t_L      1      63
-SDFHx1_ASAP7_75t_R     2      126     Register bits, the design's most used flop
-SDFHx2_ASAP7_75t_L     1      63      Register bit of the higher drive
-ICGx1_ASAP7_75t_L      1      63      Clock gate of a new register field
-TIEHIx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
-TIELOx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
-Total                  22     1,386   177.3 um2
-=====================  =====  ======  ==================================================
+=====================  =====  ======  ====  =====  ==================================================
+Cell                   Each   Total   Used  Left   Use
+=====================  =====  ======  ====  =====  ==================================================
+NAND2xp5_ASAP7_75t_L   2      126     1     125    Compare and saturation terms
+NOR2xp67_ASAP7_75t_L   2      126     2     124    Compare and saturation terms
+AOI21xp5_ASAP7_75t_L   1      63      0     63     Compound gates of a compare or a next-state term
+OAI21xp5_ASAP7_75t_L   1      63      0     63
+AOI22xp5_ASAP7_75t_L   1      63      0     63
+OAI22xp5_ASAP7_75t_L   1      63      0     63
+XOR2xp5_ASAP7_75t_L    1      63      0     63     Equality compare, parity, an increment's sum bit
+XNOR2xp5_ASAP7_75t_L   1      63      1     62
+AO22x1_ASAP7_75t_L     1      63      1     62     Two-way select (with an inverter on its select)
+INVx1_ASAP7_75t_L      2      126     6     120    Select inversion, polarity
+INVx4_ASAP7_75t_L      1      63      0     63     Inverter of the higher drive
+BUFx2_ASAP7_75t_L      1      63      3     60     Buffers of two drives, for timing
+BUFx4_ASAP7_75t_L      1      63      3     60
+SDFHx1_ASAP7_75t_R     2      126     0     126    Register bits, the design's most used flop
+SDFHx2_ASAP7_75t_L     1      63      0     63     Register bit of the higher drive
+ICGx1_ASAP7_75t_L      1      63      0     63     Clock gate of a new register field
+TIEHIx1_ASAP7_75t_L    1      63      0     63     Tie of the cluster's inputs
+TIELOx1_ASAP7_75t_L    1      63      0     63     Tie of the cluster's inputs
+Total                  22     1,386   17    1,369  177.3 um2
+=====================  =====  ======  ====  =====  ==================================================
 
 Placement. The clusters stand on a staggered grid of 26 um pitch (points
 where i + j is even), which leaves no point of the open core more than
@@ -500,9 +502,13 @@ structure, equivalence and RTL checks passed with them and needed no
 entry in the configuration.
 
 The spare-cell check (``make check-spares``, ``signoff/checks/spares.py``)
-reads the routed DEF and the plan, gives the spares by type and the largest
-distance from any standard cell to the nearest complete cluster, and fails
-over 30 um or when a planned spare is missing, moved, turned or resized.
+reads the routed DEF and the plan, gives the spares by type, used and left,
+and the largest distance from any standard cell to the nearest complete
+cluster, and fails over 30 um or when a planned spare is missing, moved,
+turned or resized. A cluster counts as complete while its cells stand as
+planned, whether or not a change uses some of them, so on the release 1.2
+layout the reach of the unused spares near clusters 01, 07, 13 and 30 is
+shorter than the check reports.
 
 9.2 ECO Stage
 -------------
@@ -535,8 +541,95 @@ and set only its make variables.
 - Judging the result: ``signoff run signoff/tomcod_csi.toml -D
   layout=6_1_eco`` (with its own ``--out``).
 
-A functional change in metal only uses the spares of section 9.1: the
-change is made on the routed database by reconnecting spares (found by
-name in the plan) and destroying the wires of each touched net, then
-incremental global and detailed routing, fill, and the sign-off run with
-``[frozen]`` base layers. That flow is not scripted in this release.
+A functional change in metal only is the metal stage of section 9.3.
+
+9.3 Metal-Only Change
+---------------------
+
+Release 1.2 is a metal-only change of release 1.1: the base layers (every
+cell, tap and fill cell in its place, the clock tree and the pins) are those
+of release 1.1, and only wires and vias on M1 to M7 and V1 to V6 changed.
+The frozen design's RTL, bench and scripts stay as they were, so that make
+rebuilds release 1.1's database. The change itself is held in ``eco/``:
+``pair_done.patch`` (RTL, bench, specification and interface) and
+``pair_done.eco`` (the connection change). The steps are given in the
+following table.
+
+============================  ======================================================================
+Step                          What it does
+============================  ======================================================================
+``make eco-src``              Copies the RTL, bench, model and documents into ``build/eco/src`` and
+                              applies ``pair_done.patch``, with a design description of the copy
+``make eco-synth``            Synthesizes the patched RTL (``build/eco/synth/1_synth.v``), which
+                              sign-off's equivalence check takes as its reference
+``make metal``                Checks that release 1.1's DEF, as make built it, has the release's
+                              digest (``eco/base.md5``), then runs ``flow/tomcod_csi/metal.tcl`` on
+                              a copy of ``6_final.odb``: each line of ``pair_done.eco`` moves one
+                              pin onto a net, the wires of every net that gains or loses a pin are
+                              removed, and the router draws them again. The stage fails if any
+                              cell is added, moved, resized or removed, and writes the change list
+                              (instance, pin, old net, new net) and the spares used and left
+``make metal-timing``         Times every changed pin, and the whole design, in both modes at SS
+                              and FF on the stage's own extraction, and fails under sign-off's bar
+                              plus 7 ps (setup, SS) or 3 ps (hold, FF)
+``make signoff-eco``          The above, the hand-off views of the ECO layout, the sign-off run of
+                              ``signoff/tomcod_csi_eco.toml`` and the project's checks on the ECO
+                              layout; ``make signoff`` runs it after the base's sign-off
+============================  ======================================================================
+
+The ECO's sign-off configuration includes the block's locked limits and
+its modes, takes the patched sources, and has a ``[frozen]`` table whose
+start is release 1.1's DEF. It keeps base layers, placement, clock tree,
+ports, pin shapes, pin order and outline, and the supply straps on M8, M9,
+V7 and V8. Its own goals hold cells added, removed, moved and resized at 0
+and the nets that the router drew again at the 45 that the change file
+touches.
+
+The change uses 17 spares in clusters 30 (beside the report port), 07, 01
+and 13 (beside the register file). Its functions are as follows.
+
+- Fourth report accepted: NOR2 of the presented report's combination bits
+  (from the QN of their flops) and a NAND2 with the report handshake drive
+  the existing repeater chain that carried the old condition to the pair
+  toggle beside the register file.
+- Pair toggle: an XNOR2 and a NOR2 beside the toggle build its next state,
+  cleared by the synchronized register reset, and the old gate is left
+  without a load, so that the long core reset net keeps its wires. The
+  register side's event gate takes a tie-high input in place of the core
+  reset.
+- ID bit 8: an AO22 (used as an AND2) clears read value bit 8, low true,
+  for word 0, so that ID bits [11:8] read 1.
+- Hold: nine inputs of the register file, whose shift-mode hold release 1.1
+  met by 1.8 to 3.7 ps, each get a spare BUFx2, BUFx4 or inverter pair in
+  front of their D pin, since the rerouted wires beside them took about
+  0.6 ps off their slack.
+
+Two first trials shaped this form. With ``rpt_valid`` gated by the
+synchronized core reset, the reset tree's arrival at select (760 ps after
+the clock) left the port at -196 ps, so the gate was dropped and the
+specification states that ``rpt_valid`` falls at E + 1. With the pair
+toggle's reset pin moved from the core reset net, the router redrew that
+long net and moved a neighbour and a clock leaf net to clear a via
+conflict, so the toggle's next state is built in spares instead. The
+trials are in ``runs/metal_eco.rst``.
+
+9.4 Limits of the Base Layers
+-----------------------------
+
+The following limits of release 1.1's base layers were found with the
+change and stand for the next base-layer release.
+
+- No spare flop sits on ``reg_clk``'s tree, so a register-field change
+  moves a spare flop's CLK onto a ``reg_clk`` leaf net, which is a change
+  of that tree.
+- The flow repairs hold in mode func alone, so shift's hold (+1.8 ps at FF
+  in release 1.1, on the register file's AXI inputs) is met without being
+  aimed at. Release 1.2 pads nine of those inputs with spares.
+- ``reg_clk``'s port delay keeps seven buffers fixed rather than matching
+  the core tree's insertion, which raised crossing skew from 18.6 to
+  35.8 ps.
+- ``rpt_valid`` comes from a register that takes the core reset one edge
+  after the synchronized reset asserts, unlike ``ch_ready``, which is gated
+  from that edge. A gate needs the synchronized reset near select early in
+  the cycle, which only a copy of the synchronizer's last stage beside
+  select gives.
