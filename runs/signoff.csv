@@ -13,3 +13,17 @@ tomcod_csi,setup_slack_ns,0.041263
 tomcod_csi,synth_cells,93891
 tomcod_csi,timed_endpoints,67638
 tomcod_csi,wire_length_um,513768
+tomcod_csi_eco,bench_subband_cycles,22135
+tomcod_csi_eco,cell_area_um2,14470.6
+tomcod_csi_eco,core_area_um2,44980.1
+tomcod_csi_eco,die_area_um2,46884.1
+tomcod_csi_eco,excepted_endpoints,8
+tomcod_csi_eco,exceptions,4
+tomcod_csi_eco,hold_slack_ns,0.003818
+tomcod_csi_eco,max_delays_ns,0.909
+tomcod_csi_eco,period_ns,0.909
+tomcod_csi_eco,power_mw,73.3223
+tomcod_csi_eco,setup_slack_ns,0.041279
+tomcod_csi_eco,synth_cells,95532
+tomcod_csi_eco,timed_endpoints,67638
+tomcod_csi_eco,wire_length_um,514254
