@@ -267,6 +267,18 @@ def committed_clocks(paths):
     return names
 
 
+def read_config(path):
+    """A sign-off configuration with the [[allow]] entries of its included files."""
+    config = tomllib.loads(need_file(NAME, path).read_text())
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    for include in includes:
+        included = tomllib.loads(need_file(NAME, include).read_text())
+        config.setdefault("allow", []).extend(included.get("allow", []))
+    return config
+
+
 def allowed(config, what, ports):
     """Ports that the sign-off configuration lists under [[allow]] for one kind."""
     names = set()
@@ -366,7 +378,7 @@ def main():
     check(not missing, f"{len(files)} view files present ({sample(missing)} missing or empty)")
     if missing:
         fail(NAME, f"{len(missing)} view files missing")
-    config = tomllib.loads(need_file(NAME, args.config).read_text())
+    config = read_config(args.config)
 
     # ========================================================================
     # Layout and netlists
