@@ -14,6 +14,9 @@ the last stage it reached and its figures there. Slacks are the flow's own
 worst slacks at SS (setup) and at SS and FF (hold) with the set-up's
 estimated or extracted wires, unless the row names the sign-off command.
 DRC counts the router's markers. Area is the standard-cell area without the macros (9,685 um2).
+"st" marks the metal stage's own timing, and "n/c" a trial whose change
+file was not committed; the metal runs' area is the base layers', since
+they change no cell, and their hold is shift FF's.
 
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
@@ -50,6 +53,13 @@ grt40        c468579  Sign-off part   +41.3      0           +1.8        0      
 eco 1.1      9b243d7  Sign-off part   +41.3      0           +3.0        n/a        0       14,472
 rc 1.1       c468579  Sign-off        +41.3      0           +1.8        0          0       14,471
 release 1.1  e4f7eb3  Sign-off        +41.3      0           +1.8        0          0       14,471
+cases 1.2    6da376f  Bench           n/a        n/a         n/a         n/a        n/a     n/a
+metal t1     n/c      Metal stage     -196.0 st  n/a         n/a         n/a        0       14,471
+metal t2     n/c      Sign-off part   +35.6 st   0           +2.9 st     n/a        0       14,471
+metal t3     745cc17  Sign-off part   +35.6 st   0           +3.6 st     n/a        0       14,471
+metal        6da376f  Metal stage     +35.6 st   0           +3.1 st     n/a        0       14,471
+release 1.2  ce755ca  Sign-off        +41.3      0           +3.8        0          0       14,471
+1.2 bars     0ced3ad  Sign-off        RELEASE_SETUP  0       RELEASE_HOLD 0         0       14,471
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -73,4 +83,7 @@ spares.rst              Spare cells in: runs spares, margins and grt40, the spar
 eco_bounded.rst         The causes of the trial's buffers, the bounded ECO stage's no-change and trial runs
 release_1_1.rst         Release 1.1: the whole sign-off run on a clean checkout and the release bars run
 release_1_1_paths.rst   Closure path tables of run release 1.1, written by ``make closure-paths``
+eco_cases.rst           Release 1.2's bench cases failing on release 1.1's RTL and passing on the patch
+metal_eco.rst           The metal-only change's trials, its final form and the stage's timing
+release_1_2.rst         Release 1.2: the candidate run of both configurations and the release bars run
 ======================  ==========================================================
