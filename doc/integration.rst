@@ -154,30 +154,36 @@ Resets             both              909 ps from the
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following table, in ps, from run release (release 1.0, clean checkout of
-commit 951261f); they were not measured again on release 1.1.
-They were found by timing the paths from each interface's input ports and to
-its output ports in the sign-off database with the sign-off parasitics and
-the constraints of each mode. Setup is at SS, hold is the worse of SS and
-FF, which is FF in every row, and the worst output slacks agree with those
-of the sign-off slack check.
+following table, in ps, on the layout of release 1.2 from its candidate run
+(``make boundary-eco``, ``flow/reports/boundary.py``). They were found by
+timing the paths from each interface's input ports and to its output ports
+with the sign-off run's parasitics and Liberty and the constraints of each
+mode. Setup is at SS, hold the worse of SS and FF.
 
-===================  =====  ===========  ==========  ============  ===========
-Interface            Mode   Input setup  Input hold  Output setup  Output hold
-===================  =====  ===========  ==========  ============  ===========
-Channel input        func   45.2         15.4        59.0          108.5
-Report               func   93.1         27.1        184.0         77.1
-AXI4-Lite            func   548.2        14.4        680.9         61.1
-irq                  func                            725.9         83.8
-Test ports           func   218.8        20.3        154.3         63.8
-Channel input        shift  6,495.3      14.8        6,600.8       109.1
-Report               shift  6,543.2      26.5        6,725.8       77.7
-AXI4-Lite            shift  6,459.2      15.0        6,593.8       60.4
-irq                  shift                           6,638.9       83.1
-Test ports           shift  6,669.0      19.7        6,696.1       64.4
-core_rst_n           both   854.8
-reg_rst_n            both   851.8
-===================  =====  ===========  ==========  ============  ===========
+=============  =====  ===========  ==========  ============  ===========
+Interface      Mode   Input setup  Input hold  Output setup  Output hold
+=============  =====  ===========  ==========  ============  ===========
+Channel input  func   101.0        16.3        108.6         113.1
+Report         func   64.5         26.2        200.2         64.4
+AXI4-Lite      func   535.5        15.1        692.0         62.2
+irq            func                            784.7         89.1
+Test ports     func   232.7        19.3        154.1         67.9
+core_rst_n     both   848.9
+reg_rst_n      both   836.6
+Channel input  shift  6,550.5      16.4        6,651.0       113.0
+Report         shift  6,514.0      26.2        6,742.7       64.4
+AXI4-Lite      shift  6,469.4      3.8         6,582.1       73.4
+irq            shift                           6,674.8       100.4
+Test ports     shift  6,682.3      19.4        6,696.5       67.9
+=============  =====  ===========  ==========  ============  ===========
+
+Against release 1.1's layout, timed the same way, the report input's setup
+fell from 115.3 to 64.5 ps, since ``rpt_ready`` now also reaches the pair
+toggle beside the register file (``runs/metal_eco.rst``), and the AXI4-Lite
+input hold in shift rose from 1.8 to 3.8 ps (13.0 to 15.1 ps in func) with
+the spare buffers of nine register-file inputs. The AXI4-Lite output setup
+fell from 703.4 to 692.0 ps in func and from 6,593.5 to 6,582.1 ps in
+shift; that cause was not traced. Every other figure moved by under 1 ps.
 
 5 Power
 =======
@@ -391,6 +397,14 @@ port's worst setup and hold slack in the models is within 2 ps of the flat
 layout's under the same constraints. In run release 1.1 all 61 of its checks
 passed, with the models' port slacks at most 0.85 ps (SS) and 0.47 ps (FF)
 from the flat layout's, the reset bounds aside.
+
+For release 1.2 the views are built from the ECO's layout by ``make
+views-eco`` into ``build/eco/tomcod_csi/views``, which ``make signoff``
+runs before the ECO's sign-off. On the candidate run of release 1.2 the
+views check passed 61 of 61 on the ECO's views, with the models' port
+slacks at most 0.85 ps (SS) and 0.47 ps (FF) from the flat layout's. The
+abstract and the pins are those of release 1.1, since only metal inside
+the block changed.
 
 The following is not checked on the views. The GDS copy gets no DRC or LVS
 of its own, since sign-off runs them on the same file. The LEF has not been

@@ -120,7 +120,32 @@ sign-off read +3.8 ps, and func SS setup at +35.6 ps where sign-off read
 5 Boundary Slacks
 =================
 
-BOUNDARY_TABLE
+The worst port slacks of each interface on the ECO's layout (``make
+boundary-eco`` on the candidate run's sign-off folder) are given in the
+following table, in ps; setup is at SS and hold the worse of SS and FF.
+
+=============  =====  ===========  ==========  ============  ===========
+Interface      Mode   Input setup  Input hold  Output setup  Output hold
+=============  =====  ===========  ==========  ============  ===========
+Channel input  func   101.0        16.3        108.6         113.1
+Report         func   64.5         26.2        200.2         64.4
+AXI4-Lite      func   535.5        15.1        692.0         62.2
+irq            func                            784.7         89.1
+Test ports     func   232.7        19.3        154.1         67.9
+core_rst_n     both   848.9
+reg_rst_n      both   836.6
+Channel input  shift  6,550.5      16.4        6,651.0       113.0
+Report         shift  6,514.0      26.2        6,742.7       64.4
+AXI4-Lite      shift  6,469.4      3.8         6,582.1       73.4
+irq            shift                           6,674.8       100.4
+Test ports     shift  6,682.3      19.4        6,696.5       67.9
+=============  =====  ===========  ==========  ============  ===========
+
+On release 1.1's layout, timed the same way from its release record run's
+folder, the report input's setup was +115.3 ps, the AXI4-Lite input hold
++1.8 ps in shift and +13.0 ps in func, and the AXI4-Lite output setup
++703.4 ps in func and +6,593.5 ps in shift; the cause of the outputs' 11 ps
+was not traced. The rest lies within 1 ps of this table.
 
 6 Not Done
 ==========
