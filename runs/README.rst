@@ -59,7 +59,7 @@ metal t2     n/c      Sign-off part   +35.6 st   0           +2.9 st     n/a    
 metal t3     745cc17  Sign-off part   +35.6 st   0           +3.6 st     n/a        0       14,471
 metal        6da376f  Metal stage     +35.6 st   0           +3.1 st     n/a        0       14,471
 release 1.2  ce755ca  Sign-off        +41.3      0           +3.8        0          0       14,471
-1.2 bars     0ced3ad  Sign-off        RELEASE_SETUP  0       RELEASE_HOLD 0         0       14,471
+1.2 bars     0ced3ad  Sign-off        +41.3      0           +3.8        0          0       14,471
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records

@@ -53,7 +53,19 @@ ECO configuration, candidate run::
 
 ECO configuration, release bars::
 
-    RELEASE_ECO_VERDICT
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 380 s
+    PASS  equiv        6 of 6 items passed, 1291 s
+    PASS  rtl          7 of 7 items passed, 1640 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... setup_slack_ns=0.041279 hold_slack_ns=0.003818 ...
+    SIGNOFF PASS tomcod_csi_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with the rows that the
+candidate run wrote and the release commit holds, so the release bars run
+and the candidate agree within the record's 2%; the setup and hold figures
+printed are the candidate's to the last digit.
 
 The project's checks of the candidate run, on each layout: clock tree,
 SLVT share, layer RC, scan shift and spares passed, and utilization failed
