@@ -22,8 +22,9 @@ release 1.2         745cc17,   ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` 
                                ``git pull`` while the base stages ran and before the ECO's part
                                began; no input of the base flow or of its sign-off differs between
                                the two
-release 1.2 bars    0ced3ad    ``make eco-src eco-synth metal`` and ``signoff run
-                               signoff/tomcod_csi_eco.toml -j 4 --release`` on a clean clone beside
+release 1.2 bars    0ced3ad    ``make eco-src eco-synth metal``, ``signoff run
+                               signoff/tomcod_csi_eco.toml -j 4 --release`` and then the same for
+                               ``signoff/tomcod_csi.toml`` on a clean clone beside
                                the specification's lock, after ``make final`` on the same clone at
                                e94b362, whose flow inputs are those of 0ced3ad
 ==================  =========  ====================================================================
@@ -61,6 +62,12 @@ ECO configuration, release bars::
     PASS  record       16 of 16 items passed, 0 s
     figures: ... setup_slack_ns=0.041279 hold_slack_ns=0.003818 ...
     SIGNOFF PASS tomcod_csi_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Base configuration, release bars (the same clone, after the ECO's run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record check compared the run's figures with the rows that the
 candidate run wrote and the release commit holds, so the release bars run
@@ -162,9 +169,6 @@ was not traced. The rest lies within 1 ps of this table.
 6 Not Done
 ==========
 
-- The base configuration was not run with ``--release`` for release 1.2.
-  Its layout is release 1.1's, whose release bars run passed on the same
-  DEF (``runs/release_1_1.rst``).
 - ``make signoff SIGNOFF_ARGS=--record`` was not run a second time on a
   clean checkout of the release commit, so the recorded ECO figures have
   not been shown byte-identical by a second run. The ECO's DEF was
