@@ -266,7 +266,9 @@ puts "metal: $total_used spare cells used ([file join $reports_dir $::flow(stage
 # Views
 # ============================================================================
 # As the final stage writes them, without new fill: the fill of the base
-# layout stays as it is.
+# layout stays as it is. finish.tcl is not sourced, since it places fill
+# again, and it is not split either, since it is a script of the frozen
+# release whose content the base stages' hashes hold.
 flow_connect_supplies
 write_def     $base.def
 write_verilog $base.v
