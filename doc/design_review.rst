@@ -11,7 +11,8 @@ Tomcod-CSI Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
-reading of the plan later added five cases. Each finding is listed with the
+reading of the plan later added five cases, and the releases 1.2 and 2.0
+added the cases of their changes. Each finding is listed with the
 failing case, its severity, the fix and the test or run that covers it.
 
 2 Findings on the Plan
@@ -127,4 +128,42 @@ E3   Release figures recorded in a tree other     Moderate  The figures of both 
      than the one judged, so that --release on              recorded on a candidate and committed
      the ECO configuration has none to compare              before the release commit, and --release
                                                             is then run on a clean checkout of it
+===  ===========================================  ========  ===========================================  ==================================================
+
+5 Cases of the Release 2.0 Change
+=================================
+
+Release 2.0 builds new base layers with release 1.2's function in the
+sources, gates ``rpt_valid`` with the synchronized core reset and mends the
+limits of release 1.1's base layers (integration notes, section 9.4). Its
+change was reviewed against the requirements and release 1.2 before the RTL
+and flow changes. The cases that failed, and how release 2.0 answers them,
+are given in the following table.
+
+===  ===========================================  ========  ===========================================  ==================================================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==================================================
+F1   A second copy of the core reset              Serious   One synchronizer output register drives the  The single-register structure in the placed
+     synchronizer's output register beside                  reset tree and, through a buffered branch    netlist, the core reset sweep of bench case
+     select, fed from the first stage, can                  of its own, the gate of ``rpt_valid`` and    report_reset (rpt_valid and PAIR_COUNT checked in
+     resolve a cycle apart from the tree's                  the report buffer's pop, so the port and     every swept cycle, both reg_clk phases), and the
+     register: the core resets at E while the               the internal handshake see the same reset.   report port's output budget at sign-off (slack
+     gate closes at E + 1, or rpt_valid falls               The register moves toward the core's         check, mode func)
+     at E - 1 with no handshake. No                         centre, so that the branch reaches the gate
+     simulation shows it                                    early in the cycle
+F2   A register-reset case cannot fail on         Moderate  Kept as a coverage case at the register      Bench case report_reset (register reset edges
+     release 1.2, which already clears the                  edges R - 1, R and R + 1, with the mutant    R - 1, R and R + 1), and the mutant that drops the
+     pair toggle under the register reset                   that drops the clear named as killed by it   toggle's clear, killed (testbench description)
+F3   Removing a reg_clk spare flop fails the      Moderate  The spare check reports reg_clk reach as an  The spare check on a copy of the layout with the
+     released spare check anyway, so it shows               item of its own, from the flops whose CLK    reg_clk spare flop nearest one reg_clk register
+     nothing about reg_clk reach                            is a reg_clk leaf                            moved to a core_clk leaf, every cluster complete
+F4   The metal stage cannot run on a base         Moderate  The base digest, the change file, the        The metal stage's correlation run on release
+     other than release 1.1's while its                     source patch and the ECO's sign-off          2.0's layout (wire correlation document)
+     digest, change file and configuration                  configuration are make variables
+     are fixed files
+F5   Means matched at the clock tree stage        Serious   reg_clk's root delay is set from the         The project's clock-tree check on the routed
+     give about 24 ps of crossing skew after                crossing registers' arrivals on the built    layout at SS, TT and FF (own crossing skew at most
+     routing                                                core tree, led by the measured drift from    20 ps)
+                                                            the tree stage to the routed layout, in
+                                                            steps of a few ps
 ===  ===========================================  ========  ===========================================  ==================================================

@@ -630,20 +630,32 @@ trials are in ``runs/metal_eco.rst``.
 9.4 Limits of the Base Layers
 -----------------------------
 
-The following limits of release 1.1's base layers were found with the
-change and stand for the next base-layer release.
+Release 2.0's base layers mend the four limits that release 1.1's showed
+with the release 1.2 change. How each stands in release 2.0 is given in the
+following table.
 
-- No spare flop sits on ``reg_clk``'s tree, so a register-field change
-  moves a spare flop's CLK onto a ``reg_clk`` leaf net, which is a change
-  of that tree.
-- The flow repairs hold in mode func alone, so shift's hold (+1.8 ps at FF
-  in release 1.1, on the register file's AXI inputs) is met without being
-  aimed at. Release 1.2 pads nine of those inputs with spares.
-- ``reg_clk``'s port delay keeps seven buffers fixed rather than matching
-  the core tree's insertion, which raised crossing skew from 18.6 to
-  35.8 ps.
-- ``rpt_valid`` comes from a register that takes the core reset one edge
-  after the synchronized reset asserts, unlike ``ch_ready``, which is gated
-  from that edge. A gate needs the synchronized reset near select early in
-  the cycle, which only a copy of the synchronizer's last stage beside
-  select gives.
+========================================  ==================================================
+Limit of release 1.1's base layers        Release 2.0's base layers
+========================================  ==================================================
+No spare flop on ``reg_clk``'s tree, so   The clusters that serve ``reg_clk`` registers hold
+a register-field change moves a spare     spare flops on ``reg_clk`` leaf nets, non-scan, in
+flop's CLK onto a ``reg_clk`` leaf        a cluster row of their own. The spare check reports
+                                          their reach from every ``reg_clk`` register
+Hold repaired in mode func alone (shift   The clock tree and global route stages repair hold
++1.8 ps at FF on AXI inputs)              in both modes at SS and FF
+``reg_clk``'s port delay of seven fixed   The delay is set from the crossing registers'
+buffers, crossing skew 35.8 ps            arrivals on the built core tree, led by the
+                                          measured drift to the routed layout
+``rpt_valid`` falls one edge after the    ``rpt_valid`` is gated from edge E by a buffered
+synchronized core reset asserts           branch of the synchronizer's output register,
+                                          which the floorplan moves toward the core's centre
+========================================  ==================================================
+
+The limits that remain are these.
+
+- A spare flop that a change puts into use is a non-scan flop, since the
+  chains keep their released order and balance.
+- The spare clock gate's CLK is tied low, so a gated register field changes
+  a clock tree.
+- The metal stage repairs nothing by itself. Its timing of the changed pins
+  is a check before sign-off.
