@@ -74,10 +74,10 @@
       "+test=tensb +seed=4",
       "+test=mixed +seed=5",
       "+test=workload",
-      "+test=stalls +seed=6",
-      "+test=registers +seed=7",
-      "+test=resets +seed=8",
-      "+test=errors +seed=9",
+      "+test=stalls+report_hold +seed=6",
+      "+test=registers+id +seed=7",
+      "+test=resets+report_reset +seed=8",
+      "+test=errors+report_abort +seed=9",
       "+test=extremes +seed=10"
     ],
     "seconds": 20

@@ -161,13 +161,13 @@ read as zero and ignore writes, with an OKAY response. Writes honour
 =======  ===========  ======  ====================  ==================================
 Offset   Name         Access  Reset                 Fields
 =======  ===========  ======  ====================  ==================================
-0x000    ID           RO      0x7C51_0000 + LANES
+0x000    ID           RO      0x7C51_0100 + LANES   [7:0] LANES, [11:8] metal revision
 0x004    CTRL         WO      0                     [0] START, [1] ABORT, [2] CLEAR; reads 0
 0x008    CONFIG       RW      0x0000_0001           [3:0] NSB, [11:8] BSA, [15:12] BSB
 0x00C    STATUS       RO      0                     [0] RUNNING, [1] BUSY, [3:2] FULL (bit 2 + i: slot i full)
 0x010    IRQ_STATUS   RW1C    0                     [0] PAIR_DONE, [1] STREAM_ERROR
 0x014    IRQ_ENABLE   RW      0                     [1:0] enables of IRQ_STATUS bits
-0x018    PAIR_COUNT   RO      0                     [15:0] pairs reported since CLEAR
+0x018    PAIR_COUNT   RO      0                     [15:0] fourth reports accepted
 0x01C    ERROR_COUNT  RO      0                     [15:0] dropped pairs since CLEAR
 =======  ===========  ======  ====================  ==================================
 
@@ -180,7 +180,18 @@ order, and the pair sequence number restarts at 0. ABORT makes a running core
 idle: the pairs in the channel slots, projection and lanes are dropped, and
 reports not yet presented on the report port are discarded. A report that is
 presented stays until accepted. CLEAR sets PAIR_COUNT and ERROR_COUNT to 0.
-PAIR_DONE is set when the fourth report of a pair enters the report buffer.
+PAIR_DONE is set, and PAIR_COUNT steps by one, when the fourth report of a
+pair (rank combination 3) is accepted on the report port. Both change at the
+first ``reg_clk`` edge after the ``core_clk`` edge that accepts the report,
+so 1 or 2 core cycles after it, and ``irq`` follows. While the fourth report
+waits for ``rpt_ready``, neither moves for its pair. PAIR_COUNT therefore
+equals the fourth reports accepted since the last register reset or CLEAR.
+ABORT keeps a report that is presented, so when that report is a fourth one
+its pair is counted once it is accepted, since all four of the pair's
+reports have then left the block. A pair whose fourth report was discarded
+is not counted. The metal revision in ID is 1 from release 1.2, and 0 in
+releases 1.0 and 1.1, which set PAIR_DONE when the fourth report entered the
+report buffer.
 BUSY is high while any pair is in a channel slot, projection or the lanes.
 After ABORT it falls once a projection in flight has run to its end (at most
 245 NSB + 40 cycles) and the lanes have drained. FULL bit i is high while
@@ -208,6 +219,9 @@ ABORT while idle                                No effect
 START and ABORT in one write                    ABORT acts, the core is idle
 IRQ_STATUS clear and event in one cycle         The event sets the bit
 CLEAR and PAIR_DONE event in one cycle          The count is 0 after the cycle
+ABORT while a fourth report is presented        It stays, and its acceptance counts the pair
+Fourth report accepted as a core reset starts   Counted up to edge E + 1 (section 7)
+Fourth reports held back across pairs           Each counts when accepted, in order
 CONFIG write while pairs are in flight          Applies from the next pair's first beat
 Channel beat while both slots are full          Not accepted, ch_ready is low
 Channel beat while projection reads the store   Not accepted, ch_ready is low
@@ -225,3 +239,14 @@ register reset. What each reset does alone, and the minimum lengths, are
 given in the specification, section 7. An access that starts in the first
 cycle after a reset input rises waits with its valid high and is accepted
 once the two-stage synchronizer has released the logic.
+
+Let E be the ``core_clk`` edge at which the synchronized core reset asserts.
+``ch_ready`` is low from E. ``rpt_valid`` comes from a register of the report
+buffer, which takes the reset at E + 1, so it falls at E + 1 and stays low
+while the reset lasts. A report accepted at E + 1 or before was presented by
+a buffer not yet reset, and when it is a fourth report it is counted: the
+pair toggle that carries PAIR_DONE to the register file is cleared only by
+the register reset, and a core reset does not mask it. A core reset alone
+therefore leaves IRQ_STATUS and PAIR_COUNT with every accepted fourth report
+counted, and discards the reports still in the buffer. Fourth reports
+accepted while the synchronized register reset is asserted are not counted.

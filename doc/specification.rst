@@ -270,6 +270,10 @@ select and the report buffer. ``ch_ready`` and ``rpt_valid`` are low while the
 core is in reset, and the core is idle (not running) afterwards. The register
 file keeps its contents, and no command or event is created.
 
+The pair-done toggle is the exception: it belongs to the register file's
+count, so a core reset keeps it and a register reset clears it (interface,
+section 7).
+
 A register reset alone returns every register to its reset value and clears
 the AXI4-Lite channels. The core goes on with its current pairs and their
 latched configurations, and stays running or idle as it was. No command or
@@ -537,3 +541,24 @@ held by that check as well as by the assertions of ``csi_select``, which the
 simulator evaluates in every bench run. The accumulation loop is held by
 those assertions. The lane interval also shows in the workload figure, where
 the lanes alone would take 21,846 cycles per subband.
+
+13 Revision History
+===================
+
+Each release is listed in the following table with the layers that it
+changed. ID bits [11:8] read the metal revision.
+
+=======  ========  ==============  =====================================================
+Release  Revision  Layers changed  Change and reason
+=======  ========  ==============  =====================================================
+1.0      0         All             First release.
+1.1      0         All             Spare-cell clusters in the base layers, and the ECO
+                                   stage. No change of function.
+1.2      1         M1 to M7, V1    PAIR_DONE and PAIR_COUNT follow the acceptance of a
+                   to V6           pair's fourth report, not its entry into the report
+                                   buffer, so that software that takes PAIR_DONE as the
+                                   sign that a pair's reports have left the block never
+                                   reads a partial pair. The pair toggle is kept through
+                                   a core reset, so that a report accepted just before
+                                   it is counted. ID reads the metal revision.
+=======  ========  ==============  =====================================================

@@ -51,7 +51,8 @@ module csi_regs #(
   localparam logic [9:0]  WORD_IRQ_ENABLE  = 10'd5;
   localparam logic [9:0]  WORD_PAIR_COUNT  = 10'd6;
   localparam logic [9:0]  WORD_ERROR_COUNT = 10'd7;
-  localparam logic [31:0] ID_VALUE         = 32'h7C51_0000 + 32'(LANES);
+  localparam logic [3:0]  METAL_REVISION   = 4'd1;
+  localparam logic [31:0] ID_VALUE         = {20'h7C51_0, METAL_REVISION, 8'(LANES)};
 
   logic        aw_full;
   logic [9:0]  aw_word;
@@ -197,13 +198,14 @@ module csi_regs #(
   // Core events
   // ==========================================================================
   // Each toggle is sampled every cycle, also in reset, so a domain leaving
-  // reset compares against the level it left and sees no event.
+  // reset compares against the level it left and sees no event. The pair
+  // toggle is cleared only by this side's reset, so it needs no mask.
   always_ff @(posedge clk) begin
     pair_done_seen    <= pair_done_toggle;
     stream_error_seen <= stream_error_toggle;
   end
 
-  assign pair_done_event    = (pair_done_toggle ^ pair_done_seen) & ~core_reset_active;
+  assign pair_done_event    = pair_done_toggle ^ pair_done_seen;
   assign stream_error_event = (stream_error_toggle ^ stream_error_seen) & ~core_reset_active;
 
   // Event wins over a clear of its bit in the same cycle

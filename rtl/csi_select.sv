@@ -251,7 +251,7 @@ module csi_select #(
   assign rpt_data  = {report_entry_q[0][52:37], 11'b0, report_entry_q[0][36:0]};
 
   assign report_buffer_empty = report_count_q == 3'd0;
-  assign report_pair_done    = report_push & (push_combination_q == 2'd3);
+  assign report_pair_done    = report_pop & (report_entry_q[0][32:31] == 2'd3);
   assign pair_scored         = pair_end_q;
 
   // ==========================================================================

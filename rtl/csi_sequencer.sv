@@ -153,13 +153,22 @@ module csi_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_done_toggle_q    <= 1'b0;
       stream_error_toggle_q <= 1'b0;
       busy_q                <= 1'b0;
     end else begin
-      pair_done_toggle_q    <= pair_done_toggle_q ^ report_pair_done;
       stream_error_toggle_q <= stream_error_toggle_q ^ stream_error;
       busy_q                <= ingest_busy | (state_q != S_IDLE);
+    end
+  end
+
+  // The pair toggle belongs to the register side's count. It is cleared by
+  // the register reset and kept through a core reset, so that a fourth
+  // report accepted just before a core reset is still counted.
+  always_ff @(posedge clk) begin
+    if (reg_reset_active) begin
+      pair_done_toggle_q <= 1'b0;
+    end else begin
+      pair_done_toggle_q <= pair_done_toggle_q ^ report_pair_done;
     end
   end
 

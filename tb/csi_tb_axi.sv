@@ -360,9 +360,9 @@ module csi_tb_axi (
     case (addr[11:2])
       10'(ADDR_ID >> 2): begin
         item.is_id = (lanes == 0);
-        item.value = 32'h7C51_0000 + 32'(lanes);
+        item.value = ID_BASE + 32'(lanes);
         if (lanes == 0)
-          item.mask = 32'hFFFF_0000;
+          item.mask = 32'hFFFF_FF00;
       end
       10'(ADDR_CTRL >> 2):
         item.value = 0;
@@ -553,9 +553,9 @@ module csi_tb_axi (
             bench_fail($sformatf("read of 0x%03h returned %h, expected %h (mask %h)",
                                  expected.addr, rdata, expected.value, expected.mask));
           if (expected.is_id) begin
-            if (rdata[15:0] < 2 || rdata[15:0] > 4)
+            if (rdata[7:0] < 2 || rdata[7:0] > 4)
               bench_fail($sformatf("ID %h gives a lane count outside 2 to 4", rdata));
-            lanes = int'(rdata[15:0]);
+            lanes = int'(rdata[7:0]);
           end
         end
       end

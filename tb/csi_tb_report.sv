@@ -65,22 +65,30 @@ module csi_tb_report (
   // ==========================================================================
   // Monitor
   // ==========================================================================
-  logic        prev_rst_n = 0;
+  logic        prev_live  = 0;
   logic        prev_valid = 0;
   logic        prev_ready = 0;
   logic [63:0] prev_data  = 0;
   int          low_run    = 0;
   int          release_run = 0;
   bit          reset_seen = 0;
+  bit          live       = 0;
+  int          reset_edges = 0;
   longint      head_time  = -1;
 
+  // The synchronized reset asserts at the second edge that samples the
+  // port low (edge E), and the report buffer takes it at E + 1. A handshake
+  // up to E + 1 still counts, and rpt_valid must be low from the next edge
+  // until the second edge after the release.
   always @(posedge sample) begin
     if (!port_rst_n) begin
       low_run++;
       release_run = 0;
-      reset_seen = 1;
-      head_time = -1;
+      if (low_run >= 3)
+        reset_seen = 1;
+      reset_edges = low_run - 2;
     end else begin
+      reset_edges++;
       if (low_run > 0)
         release_run = (low_run >= 4) ? 1 : 0;
       else if (release_run > 0 && release_run < 1000)
@@ -89,11 +97,14 @@ module csi_tb_report (
     end
     if ((!port_rst_n && low_run >= 4) || (release_run >= 1 && release_run <= 2)) begin
       if (rpt_valid !== 1'b0)
-        bench_fail("rpt_valid high during core reset");
+        bench_fail($sformatf("rpt_valid high at edge %0d, %0d edges after the synchronized core reset asserted", now, reset_edges));
     end
 
-    if (port_rst_n && reset_seen) begin
-      if (prev_rst_n) begin
+    live = reset_seen && (port_rst_n || low_run <= 3);
+    if (!live)
+      head_time = -1;
+    if (live) begin
+      if (prev_live) begin
         if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1)
           bench_fail("rpt_valid unknown");
         if (prev_valid && !prev_ready && (!rpt_valid || rpt_data !== prev_data))
@@ -118,7 +129,7 @@ module csi_tb_report (
         last_data = rpt_data;
       end
     end
-    prev_rst_n = port_rst_n;
+    prev_live  = live;
     prev_valid = rpt_valid;
     prev_ready = rpt_ready;
     prev_data  = rpt_data;

@@ -165,6 +165,8 @@ module tomcod_csi_tb;
   int          seed             = 1;
   logic [63:0] rng              = 64'd3;
   longint      watchdog_cycles  = 400000;
+  longint      case_start       = 0;
+  int          case_report_base = 0;
   longint      lam_write        = 2;
   longint      lam_read         = 2;
   longint      act_delay        = 0;
@@ -179,8 +181,8 @@ module tomcod_csi_tb;
   endfunction
 
   always @(posedge core_sample)
-    if (longint'(core_cycle) > watchdog_cycles)
-      bench_fail($sformatf("watchdog: run %s passed %0d core cycles", test_name, watchdog_cycles));
+    if (longint'(core_cycle) - case_start > watchdog_cycles)
+      bench_fail($sformatf("watchdog: case %s passed %0d core cycles", test_name, watchdog_cycles));
 
   // ==========================================================================
   // Case data
@@ -664,14 +666,39 @@ module tomcod_csi_tb;
   // ==========================================================================
   // Run end
   // ==========================================================================
-  task automatic finish_run();
+  task automatic finish_case();
     wait_core(400);
     if (u_rpt.expected.size() != 0)
       bench_fail($sformatf("%0d expected reports never arrived", u_rpt.expected.size()));
-    $display("run %s: %0d core cycles, %0d reports", test_name, core_cycle, u_rpt.accepted);
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
+    if (ch_valid !== 1'b0)
+      bench_fail($sformatf("channel stream still active at the end of case %s", test_name));
+    $display("case %s: %0d core cycles, %0d reports", test_name, longint'(core_cycle) - case_start,
+             u_rpt.accepted - case_report_base);
+  endtask
+
+  // Settings that a case may have changed, back to their initial values
+  task automatic case_defaults();
+    u_axi.idle_wait();
+    ch_bubble_pct      = 0;
+    ch_stall_permille  = 0;
+    ch_stall_min       = 100;
+    ch_stall_max       = 1500;
+    ch_flush           = 0;
+    ch_stop            = 0;
+    plan_cancel        = 0;
+    plan_mixed         = 0;
+    report_timing      = 0;
+    u_rpt.hold         = 0;
+    u_rpt.ready_pct    = 100;
+    u_axi.gap_max      = 0;
+    u_axi.order        = ORDER_RANDOM;
+    u_axi.bready_pct   = 100;
+    u_axi.rready_pct   = 100;
+    u_axi.bready_hold  = 0;
+    u_axi.rready_hold  = 0;
+    watchdog_cycles    = 400000;
+    case_start         = longint'(core_cycle);
+    case_report_base   = u_rpt.accepted;
   endtask
 
   task automatic final_counts(input int pairs, input int errors, input string what);
@@ -795,7 +822,6 @@ module tomcod_csi_tb;
   task automatic test_stalls();
     longint      first_valid;
     logic [31:0] data;
-    int          polls;
     longint      waited;
     load_case("random");
     plan.delete();
@@ -814,7 +840,8 @@ module tomcod_csi_tb;
       run_plan();
     join_none
 
-    // hold the reports for 6,000 cycles and until the first pair is done
+    // hold the reports for 6,000 cycles and until the first pair's fourth
+    // report is in the buffer, which gives no PAIR_DONE while it waits
     waited = 0;
     while (u_rpt.first_valid_time < 0) begin
       @(posedge core_drive);
@@ -822,16 +849,13 @@ module tomcod_csi_tb;
         bench_fail("no report presented");
     end
     first_valid = u_rpt.first_valid_time;
-    while (longint'(core_cycle) < first_valid + 6000)
+    if (!last_beat_time.exists(0))
+      bench_fail("report presented before the first pair's last beat");
+    while (longint'(core_cycle) < first_valid + 6000
+           || longint'(core_cycle) < last_beat_time[0] + 3 + report_offset(pair_nsb(plan[0]), 3) + 100)
       @(posedge core_drive);
-    polls = 0;
-    do begin
-      reg_read(ADDR_IRQ_STATUS, data);
-      if (!data[0])
-        wait_core(500);
-      if (++polls > 200)
-        bench_fail("PAIR_DONE never set while reports waited");
-    end while (!data[0]);
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE while the first pair's reports wait");
+    expect_reg(ADDR_PAIR_COUNT, 32'h0, 32'hFFFF, "PAIR_COUNT while the first pair's reports wait");
 
     // longer than one rank combination takes, so a scoring that did not wait
     // for the empty buffer would push a report into it
@@ -850,6 +874,8 @@ module tomcod_csi_tb;
     $display("reports held for %0d cycles", longint'(core_cycle) - first_valid);
     if (u_rpt.accepted != 0)
       bench_fail("report accepted while rpt_ready was low");
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE while four reports wait");
+    expect_reg(ADDR_PAIR_COUNT, 32'h0, 32'hFFFF, "PAIR_COUNT while four reports wait");
     u_rpt.hold      = 0;
     u_rpt.ready_pct = 35;
     u_rpt.wait_accepted(8, 40000 * (pair_nsb(plan[1]) + 1), "reports after the stall");
@@ -906,6 +932,31 @@ module tomcod_csi_tb;
       bench_fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
   endtask
 
+  // With STREAM_ERROR set and IRQ_ENABLE 0, times irq from an aimed write
+  // of IRQ_ENABLE bit 1.
+  task automatic measure_irq_delay();
+    longint target;
+    int     ticket;
+    u_axi.idle_wait();
+    align_reg_edge();
+    target = longint'(core_cycle) + 3 + lam_write + act_delay;
+    irq_rise_time = -1;
+    u_axi.write_nb(ADDR_IRQ_ENABLE, 32'h2, 4'hF, target - act_delay - lam_write, ORDER_TOGETHER, 0, ticket);
+    u_axi.wait_write(ticket);
+    wait_core(20);
+    if (u_axi.wr_edge[ticket] + act_delay != target || irq_rise_time < 0)
+      bench_fail("irq did not rise after IRQ_ENABLE was written");
+    irq_delay = irq_rise_time - target - 2;
+    $display("irq follows IRQ_STATUS and IRQ_ENABLE after %0d core cycles", irq_delay);
+    if (irq_delay != 0 && irq_delay != 2)
+      bench_fail($sformatf("irq delay %0d", irq_delay));
+  endtask
+
+  // First register clock edge after core edge at (register edges are even)
+  function automatic longint next_reg_edge(input longint at);
+    return at + 2 - (at % 2);
+  endfunction
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] value;
@@ -939,7 +990,7 @@ module tomcod_csi_tb;
     power_on_reset();
 
     // reset values
-    expect_reg(ADDR_ID, 32'h7C51_0000, 32'hFFFF_0000, "ID");
+    expect_reg(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_reg(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
     expect_reg(ADDR_CONFIG, 32'h1, 32'hFF0F, "CONFIG reset");
     expect_status(4'b0000, "STATUS reset");
@@ -966,7 +1017,7 @@ module tomcod_csi_tb;
       reg_write(unmapped[i], 32'h0000_3305 ^ 32'(i));
     reg_write(ADDR_CTRL + 12'h800, CTRL_START);
     reg_write(ADDR_IRQ_ENABLE + 12'h800, 32'h3);
-    expect_reg(ADDR_ID, 32'h7C51_0000, 32'hFFFF_0000, "ID after write");
+    expect_reg(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
     expect_status(4'b0000, "STATUS after writes");
     expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after writes");
     expect_reg(ADDR_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after an aliased write");
@@ -1112,19 +1163,7 @@ module tomcod_csi_tb;
     wait_core(60);
     expect_reg(ADDR_IRQ_STATUS, 32'h2, 32'h3, "STREAM_ERROR alone");
     check_irq(1'b0, "STREAM_ERROR with IRQ_ENABLE 0");
-    u_axi.idle_wait();
-    align_reg_edge();
-    target = longint'(core_cycle) + 3 + lam_write + act_delay;
-    irq_rise_time = -1;
-    u_axi.write_nb(ADDR_IRQ_ENABLE, 32'h2, 4'hF, target - act_delay - lam_write, ORDER_TOGETHER, 0, first_ticket);
-    u_axi.wait_write(first_ticket);
-    wait_core(20);
-    if (u_axi.wr_edge[first_ticket] + act_delay != target || irq_rise_time < 0)
-      bench_fail("irq did not rise after IRQ_ENABLE was written");
-    irq_delay = irq_rise_time - target - 2;
-    $display("irq follows IRQ_STATUS and IRQ_ENABLE after %0d core cycles", irq_delay);
-    if (irq_delay != 0 && irq_delay != 2)
-      bench_fail($sformatf("irq delay %0d", irq_delay));
+    measure_irq_delay();
     for (int e = 0; e < 4; e++) begin
       reg_write(ADDR_IRQ_ENABLE, 32'(e));
       check_irq(e[1], "irq with STREAM_ERROR alone");
@@ -1159,6 +1198,9 @@ module tomcod_csi_tb;
       bench_fail("irq did not rise on PAIR_DONE");
     event1 = irq_rise_time - 2 - irq_delay;
     $display("PAIR_DONE %0d core cycles after the first beat", event1 - start1);
+    if (event1 != next_reg_edge(u_rpt.accept_time[4]))
+      bench_fail($sformatf("PAIR_DONE at %0d, expected at the first register edge after the fourth report's acceptance at %0d",
+                           event1, u_rpt.accept_time[4]));
     final_counts(1, 0, "first register pair");
     expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h3, "PAIR_DONE after the first pair");
     expect_status(4'b0001, "idle after the first pair");
@@ -1195,6 +1237,8 @@ module tomcod_csi_tb;
     if (irq_rise_time < 0)
       bench_fail("irq did not rise on the second PAIR_DONE");
     event2 = irq_rise_time - 2 - irq_delay;
+    if (event2 != next_reg_edge(u_rpt.accept_time[8]))
+      bench_fail($sformatf("second PAIR_DONE at %0d, fourth report accepted at %0d", event2, u_rpt.accept_time[8]));
     coincident = 0;
     count = 0;
     event_done = 0;
@@ -1220,12 +1264,15 @@ module tomcod_csi_tb;
       bench_fail($sformatf("PAIR_DONE at %0d, predicted %0d: CLEAR did not meet it", event2, predicted));
     expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h3, "PAIR_DONE set although CLEAR met it");
 
-    // third pair: the fourth report enters while three wait and one leaves
+    // third pair: the fourth report enters while three wait and one leaves,
+    // and is accepted two cycles later than in the first pair
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
     u_axi.idle_wait();
     do
       @(posedge core_drive);
     while (core_cycle % 3840 != 0);
     start3 = longint'(core_cycle);
+    irq_rise_time = -1;
     expect_pair(0, 2);
     u_rpt.hold = 1;
     send_pair(0, 2, ok);
@@ -1233,6 +1280,11 @@ module tomcod_csi_tb;
     u_rpt.hold = 0;
     u_rpt.wait_accepted(12, 40000 * pair_nsb(0), "third register pair");
     wait_core(60);
+    if (irq_rise_time < 0)
+      bench_fail("irq did not rise on the third PAIR_DONE");
+    if (irq_rise_time - 2 - irq_delay != next_reg_edge(u_rpt.accept_time[12]))
+      bench_fail($sformatf("third PAIR_DONE at %0d, fourth report accepted at %0d",
+                           irq_rise_time - 2 - irq_delay, u_rpt.accept_time[12]));
     final_counts(1, 0, "third register pair");
 
     // both interrupt sources
@@ -1537,35 +1589,331 @@ module tomcod_csi_tb;
     expect_status(4'b0001, "running and idle at the end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Fourth report held, aborted and reset around its acceptance
+  // --------------------------------------------------------------------------
+  // With the first three reports of the pair taken, waits for the fourth to be
+  // presented with rpt_ready low and returns the edge that first showed it.
+  task automatic wait_fourth(input int base, output longint presented);
+    longint waited;
+    u_rpt.wait_accepted(base + 3, 40000 * pair_nsb(0), "first three reports of the pair");
+    u_rpt.hold = 1;
+    waited = 0;
+    while (u_rpt.head_time < 0) begin
+      @(posedge core_drive);
+      if (++waited > 20000 * pair_nsb(0))
+        bench_fail("fourth report not presented");
+    end
+    presented = u_rpt.head_time;
+    if (u_rpt.accepted != base + 3 || rpt_valid !== 1'b1 || rpt_data[32:31] !== 2'd3)
+      bench_fail($sformatf("fourth report expected on the port, found valid %b data %h", rpt_valid, rpt_data));
+  endtask
+
+  // rpt_ready high on edge at alone, which must take the fourth report
+  task automatic accept_at(input longint at, input int base);
+    report_window(at, at);
+    @(posedge core_drive);
+    if (u_rpt.accepted != base + 4 || u_rpt.accept_time[base + 4] != at)
+      bench_fail($sformatf("fourth report not accepted at edge %0d", at));
+  endtask
+
+  task automatic test_report_hold();
+    logic [31:0] data;
+    longint      presented;
+    longint      accept_edge;
+    longint      event_edge;
+    int          base;
+    int          reads;
+    bit          ok;
+
+    load_case("kat");
+    watchdog_cycles = 20000 + 2 * 30000 * pair_nsb(0);
+    power_on_reset();
+    calibrate_axi();
+
+    // irq delay from a stream error, then PAIR_DONE alone enabled
+    reg_write(ADDR_CONFIG, case_config[0]);
+    start_core();
+    send_early_last(0, 0);
+    wait_core(60);
+    expect_reg(ADDR_IRQ_STATUS, 32'h2, 32'h3, "STREAM_ERROR before the held pairs");
+    measure_irq_delay();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    check_irq(1'b0, "irq before the held pairs");
+
+    // held for 40 or 41 cycles, so that the acceptance takes each register clock phase once
+    for (int phase = 0; phase < 2; phase++) begin
+      base = u_rpt.accepted;
+      expect_pair(0, phase);
+      send_pair(0, phase, ok);
+      wait_fourth(base, presented);
+      accept_edge = presented + 40;
+      if (accept_edge % 2 != phase)
+        accept_edge++;
+      irq_rise_time = -1;
+
+      reads = 0;
+      while (longint'(core_cycle) < accept_edge - 14) begin
+        reg_read(ADDR_IRQ_STATUS, data);
+        if (data[0] !== 1'b0)
+          bench_fail($sformatf("PAIR_DONE set while the fourth report waits (IRQ_STATUS read at %0d, presented at %0d)",
+                               u_axi.rd_edge[u_axi.rd_tickets], presented));
+        reg_read(ADDR_PAIR_COUNT, data);
+        if (data[15:0] != 16'(phase))
+          bench_fail($sformatf("PAIR_COUNT %0d while the fourth report waits, expected %0d", data[15:0], phase));
+        reads++;
+      end
+      if (reads < 2)
+        bench_fail($sformatf("only %0d register reads during the hold", reads));
+      if (irq !== 1'b0 || irq_rise_time >= 0)
+        bench_fail("irq rose while the fourth report waited");
+
+      accept_at(accept_edge, base);
+      wait_core(30);
+      event_edge = irq_rise_time - 2 - irq_delay;
+      if (irq_rise_time < 0 || event_edge != next_reg_edge(accept_edge))
+        bench_fail($sformatf("PAIR_DONE at %0d after the fourth report's acceptance at %0d, expected at %0d",
+                             event_edge, accept_edge, next_reg_edge(accept_edge)));
+      expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h3, "PAIR_DONE after the held fourth report");
+      expect_reg(ADDR_PAIR_COUNT, 32'(phase + 1), 32'hFFFF, "PAIR_COUNT after the held fourth report");
+      $display("fourth report held %0d cycles, %0d read pairs while held, PAIR_DONE %0d cycles after the acceptance",
+               accept_edge - presented, reads, event_edge - accept_edge);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      check_irq(1'b0, "irq after PAIR_DONE clear");
+      u_rpt.hold = 0;
+    end
+    final_counts(2, 0, "held pairs");
+  endtask
+
+  task automatic test_report_abort();
+    longint presented;
+    int     base;
+    bit     ok;
+
+    load_case("kat");
+    watchdog_cycles = 20000 + 3 * 30000 * pair_nsb(0);
+    power_on_reset();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(ADDR_CONFIG, case_config[0]);
+    start_core();
+
+    // ABORT while the fourth report is presented, with a second pair behind it
+    base = u_rpt.accepted;
+    expect_pair(0, 0);
+    send_pair(0, 0, ok);
+    send_pair(0, 1, ok);
+    wait_fourth(base, presented);
+    wait_core(100);
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE while the fourth report is presented");
+    expect_reg(ADDR_PAIR_COUNT, 32'h0, 32'hFFFF, "PAIR_COUNT while the fourth report is presented");
+    reg_write(ADDR_CTRL, CTRL_ABORT);
+    wait_idle("ABORT with the fourth report presented");
+    if (rpt_valid !== 1'b1 || rpt_data[32:31] !== 2'd3)
+      bench_fail("presented fourth report withdrawn by ABORT");
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE after ABORT, fourth report not yet accepted");
+    expect_reg(ADDR_PAIR_COUNT, 32'h0, 32'hFFFF, "PAIR_COUNT after ABORT, fourth report not yet accepted");
+    check_irq(1'b0, "irq after ABORT, fourth report not yet accepted");
+    accept_at(longint'(core_cycle) + 20, base);
+    wait_core(30);
+    expect_reg(ADDR_IRQ_STATUS, 32'h1, 32'h1, "PAIR_DONE on the aborted pair's fourth report");
+    expect_reg(ADDR_PAIR_COUNT, 32'h1, 32'hFFFF, "PAIR_COUNT on the aborted pair's fourth report");
+    check_irq(1'b1, "irq on the aborted pair's fourth report");
+
+    // nothing of the dropped second pair comes out
+    u_rpt.hold = 0;
+    wait_core(3000);
+    expect_status(4'b0000, "idle after ABORT");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+
+    // ABORT with the fourth report in the buffer behind a presented first one
+    start_core();
+    base = u_rpt.accepted;
+    expect_pair(0, 0);
+    u_rpt.hold = 1;
+    send_pair(0, 0, ok);
+    while (u_rpt.head_time < 0)
+      @(posedge core_drive);
+    presented = u_rpt.head_time;
+    while (longint'(core_cycle) < presented + report_offset(pair_nsb(0), 3) - report_offset(pair_nsb(0), 0) + 100)
+      @(posedge core_drive);
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE with the fourth report in the buffer");
+    reg_write(ADDR_CTRL, CTRL_ABORT);
+    wait_idle("ABORT with four reports waiting");
+    u_rpt.trim(1);
+    u_rpt.hold = 0;
+    u_rpt.wait_accepted(base + 1, 1000, "presented first report after ABORT");
+    wait_core(3000);
+    expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1, "PAIR_DONE for a pair whose fourth report was dropped");
+    final_counts(0, 0, "pair whose fourth report was dropped");
+    check_irq(1'b0, "irq for a pair whose fourth report was dropped");
+  endtask
+
+  function automatic string edge_name(input int offset);
+    if (offset == 0)
+      return "A";
+    return $sformatf("A%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  // E, the edge at which the synchronized core reset asserts, is placed
+  // offset edges after the acceptance edge A, whose parity is phase. The
+  // fourth report is taken when presented or one cycle later, at the cycle
+  // that the schedule gives, or after a hold of 12 or 13 cycles.
+  task automatic reset_step(input int phase, input int offset, input bit held, inout int counted);
+    longint presented;
+    longint accept_edge;
+    longint reset_edge;
+    int     base;
+    bit     ok;
+    bit     took;
+
+    start_core();
+    base = u_rpt.accepted;
+    expect_pair(0, 0);
+    send_pair(0, 0, ok);
+    if (held) begin
+      wait_fourth(base, presented);
+      accept_edge = presented + 12;
+    end else begin
+      presented = last_beat_time[0] + 3 + report_offset(pair_nsb(0), 3);
+      accept_edge = presented;
+    end
+    if (accept_edge % 2 != phase)
+      accept_edge++;
+    reset_edge = accept_edge + offset;
+
+    // core_rst_n is sampled low from edge E - 1, so E is the second such edge
+    fork
+      begin
+        while (longint'(core_cycle) < accept_edge - 2)
+          @(posedge core_sample);
+        u_rpt.hold = 1;
+        @(posedge core_sample);
+        u_rpt.hold = 0;
+      end
+      begin
+        while (longint'(core_cycle) < reset_edge - 1)
+          @(posedge core_drive);
+        core_reset_pulse();
+      end
+    join
+    wait_core(60);
+
+    // The report buffer takes the reset at E + 1, so a report presented
+    // then is still taken at that edge.
+    took = (u_rpt.accepted == base + 4);
+    if (took != (offset >= -1))
+      bench_fail($sformatf("core reset at E = %s (A = %0d): fourth report accepted %0d, expected %0d",
+                           edge_name(offset), accept_edge, took, offset >= -1));
+    if (took && u_rpt.accept_time[base + 4] != accept_edge)
+      bench_fail($sformatf("fourth report accepted at %0d, planned %0d", u_rpt.accept_time[base + 4], accept_edge));
+    u_rpt.trim(0);
+    counted += int'(took);
+    expect_reg(ADDR_PAIR_COUNT, 32'(counted), 32'hFFFF, {"PAIR_COUNT after a core reset at E = ", edge_name(offset)});
+    expect_reg(ADDR_IRQ_STATUS, {31'b0, took}, 32'h1, {"PAIR_DONE after a core reset at E = ", edge_name(offset)});
+    check_irq(took, {"irq after a core reset at E = ", edge_name(offset)});
+    expect_status(4'b0000, "idle after the core reset");
+    $display("core reset at E = %s, A = %0d (%0d after presentation): fourth report accepted %0d, PAIR_COUNT %0d",
+             edge_name(offset), accept_edge, accept_edge - presented, took, counted);
+    if (took)
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  task automatic test_report_reset();
+    int counted;
+    load_case("kat");
+    watchdog_cycles = 20000 + 28 * 30000 * pair_nsb(0);
+    power_on_reset();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(ADDR_CONFIG, case_config[0]);
+    counted = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -6; offset <= 4; offset++)
+        reset_step(phase, offset, 0, counted);
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -1; offset <= 1; offset++)
+        reset_step(phase, offset, 1, counted);
+    final_counts(counted, 0, "core reset sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Identification
+  // --------------------------------------------------------------------------
+  task automatic test_id();
+    logic [31:0] data;
+    watchdog_cycles = 2000;
+    power_on_reset();
+    reg_read(ADDR_ID, data);
+    $display("ID %h: metal revision %0d, %0d lanes", data, data[11:8], data[7:0]);
+    if (data !== ID_VALUE)
+      bench_fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+  endtask
+
+  // Names joined by '+' run one after another in one simulation.
+  function automatic void split_names(input string list, output string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        if (i > first)
+          names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
+    string test_list;
+    string names[$];
     $timeformat(-9, 3, " ns", 0);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "kat";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "kat";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = rng_next(64'(seed) * 64'h1000_0001 + 64'd17);
-    u_axi.rng = rng_next(rng ^ 64'h5555_AAAA_0000_1111);
-    u_rpt.rng = rng_next(rng ^ 64'h1234_5678_9ABC_DEF0);
-    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "kat", "random", "collinear", "ties", "tensb", "extremes":
-        test_case();
-      "mixed":
-        test_mixed();
-      "workload":
-        test_workload();
-      "stalls":
-        test_stalls();
-      "registers":
-        test_registers();
-      "resets":
-        test_resets();
-      "errors":
-        test_errors();
-      default:
-        bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    split_names(test_list, names);
+    if (names.size() == 0)
+      bench_fail($sformatf("no case in +test=%s", test_list));
+    foreach (names[i]) begin
+      test_name = names[i];
+      rng = rng_next(64'(seed) * 64'h1000_0001 + 64'd17 + 64'(i) * 64'd1009);
+      u_axi.rng = rng_next(rng ^ 64'h5555_AAAA_0000_1111);
+      u_rpt.rng = rng_next(rng ^ 64'h1234_5678_9ABC_DEF0);
+      case_defaults();
+      $display("case %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      case (test_name)
+        "kat", "random", "collinear", "ties", "tensb", "extremes":
+          test_case();
+        "mixed":
+          test_mixed();
+        "workload":
+          test_workload();
+        "stalls":
+          test_stalls();
+        "registers":
+          test_registers();
+        "resets":
+          test_resets();
+        "errors":
+          test_errors();
+        "report_hold":
+          test_report_hold();
+        "report_abort":
+          test_report_abort();
+        "report_reset":
+          test_report_reset();
+        "id":
+          test_id();
+        default:
+          bench_fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_case();
+    end
+    $display("run %s: %0d core cycles, %0d reports", test_list, core_cycle, u_rpt.accepted);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
