@@ -16,6 +16,7 @@
     "rtl/csi_projection_normalize.sv",
     "rtl/csi_regs.sv",
     "rtl/csi_reset_sync.sv",
+    "rtl/csi_reset_branch.sv",
     "rtl/csi_select.sv",
     "rtl/csi_sequencer.sv",
     "rtl/csi_sram_128x64.sv",
@@ -57,6 +58,7 @@
       "tb/models/fakeram7_2048x39.sv",
       "tb/models/fakeram7_64x21.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/BUFx4_ASAP7_75t_L.sv",
       "tb/csi_tb_pkg.sv",
       "tb/csi_tb_axi.sv",
       "tb/csi_tb_report.sv",

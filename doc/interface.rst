@@ -50,7 +50,8 @@ scan_out            out   16               Scan chain outputs, 0 before scan ins
 ==================  ====  =====  ========  ===================================
 
 Both handshakes follow the valid/ready rule: once a source raises valid, it
-holds valid and its data unchanged until the beat is accepted.
+holds valid and its data unchanged until the beat is accepted. A beat or
+report is accepted at the rising edge that samples valid and ready both high.
 
 2 Channel Stream
 ================
@@ -161,15 +162,29 @@ read as zero and ignore writes, with an OKAY response. Writes honour
 =======  ===========  ======  ====================  ==================================
 Offset   Name         Access  Reset                 Fields
 =======  ===========  ======  ====================  ==================================
-0x000    ID           RO      0x7C51_0100 + LANES   [7:0] LANES, [11:8] metal revision
+0x000    ID           RO      0x7C51_1000 + LANES   [31:16] 0x7C51, [15:12] base-layer revision,
+                                                    [11:8] metal revision, [7:0] LANES
 0x004    CTRL         WO      0                     [0] START, [1] ABORT, [2] CLEAR; reads 0
 0x008    CONFIG       RW      0x0000_0001           [3:0] NSB, [11:8] BSA, [15:12] BSB
 0x00C    STATUS       RO      0                     [0] RUNNING, [1] BUSY, [3:2] FULL (bit 2 + i: slot i full)
 0x010    IRQ_STATUS   RW1C    0                     [0] PAIR_DONE, [1] STREAM_ERROR
 0x014    IRQ_ENABLE   RW      0                     [1:0] enables of IRQ_STATUS bits
-0x018    PAIR_COUNT   RO      0                     [15:0] fourth reports accepted
+0x018    PAIR_COUNT   RO      0                     [15:0] fourth reports accepted since CLEAR
 0x01C    ERROR_COUNT  RO      0                     [15:0] dropped pairs since CLEAR
 =======  ===========  ======  ====================  ==================================
+
+The fields of ID are given in the following table. At LANES = 3, ID reads
+0x7C51_1003. The revisions of every release are listed in the
+specification, section 13.
+
+=======  ====================  =======
+Bits     Field                 Value
+=======  ====================  =======
+[31:16]  Block code            0x7C51
+[15:12]  Base-layer revision   1
+[11:8]   Metal revision        0
+[7:0]    LANES                 3
+=======  ====================  =======
 
 A CONFIG write of NSB 0 stores 1, and a value above 10 stores 10. Other
 fields are stored as written. ``irq`` is high while
@@ -180,18 +195,18 @@ order, and the pair sequence number restarts at 0. ABORT makes a running core
 idle: the pairs in the channel slots, projection and lanes are dropped, and
 reports not yet presented on the report port are discarded. A report that is
 presented stays until accepted. CLEAR sets PAIR_COUNT and ERROR_COUNT to 0.
+
 PAIR_DONE is set, and PAIR_COUNT steps by one, when the fourth report of a
 pair (rank combination 3) is accepted on the report port. Both change at the
 first ``reg_clk`` edge after the ``core_clk`` edge that accepts the report,
-so 1 or 2 core cycles after it, and ``irq`` follows. While the fourth report
+1 or 2 core cycles after it, and ``irq`` follows. While the fourth report
 waits for ``rpt_ready``, neither moves for its pair. PAIR_COUNT therefore
-equals the fourth reports accepted since the last register reset or CLEAR.
-ABORT keeps a report that is presented, so when that report is a fourth one
-its pair is counted once it is accepted, since all four of the pair's
-reports have then left the block. A pair whose fourth report was discarded
-is not counted. The metal revision in ID is 1 from release 1.2, and 0 in
-releases 1.0 and 1.1, which set PAIR_DONE when the fourth report entered the
-report buffer.
+equals the fourth reports accepted since the last register reset or CLEAR,
+and a set PAIR_DONE means that all four reports of a pair have left the
+block. A fourth report that is presented when ABORT comes stays, and its pair
+is counted once it is accepted. A pair whose fourth report was discarded is
+not counted. The rules around each reset are given in section 7.
+
 BUSY is high while any pair is in a channel slot, projection or the lanes.
 After ABORT it falls once a projection in flight has run to its end (at most
 245 NSB + 40 cycles) and the lanes have drained. FULL bit i is high while
@@ -207,46 +222,59 @@ handshakes, and a read accepted in that cycle still returns the old value.
 Where requests can meet on one register or resource, the outcome is as in
 the following table.
 
-==============================================  ===============================
-Case                                            Outcome
-==============================================  ===============================
-AXI write and read of one register, same cycle  The read returns the value before the write
-Write address and data in different cycles      The write takes effect when both have arrived
-New AW or W while a B response is pending       Not accepted until B is taken
-New AR while an R response is pending           Not accepted until R is taken
-START while running                             No effect
-ABORT while idle                                No effect
-START and ABORT in one write                    ABORT acts, the core is idle
-IRQ_STATUS clear and event in one cycle         The event sets the bit
-CLEAR and PAIR_DONE event in one cycle          The count is 0 after the cycle
-ABORT while a fourth report is presented        It stays, and its acceptance counts the pair
-Fourth report accepted as a core reset starts   Counted up to edge E + 1 (section 7)
-Fourth reports held back across pairs           Each counts when accepted, in order
-CONFIG write while pairs are in flight          Applies from the next pair's first beat
-Channel beat while both slots are full          Not accepted, ch_ready is low
-Channel beat while projection reads the store   Not accepted, ch_ready is low
-rpt_ready low while four reports wait           Scoring of the next pair waits
-==============================================  ===============================
+===============================================  ===================================================
+Case                                             Outcome
+===============================================  ===================================================
+AXI write and read of one register, same cycle   The read returns the value before the write
+Write address and data in different cycles       The write takes effect when both have arrived
+New AW or W while a B response is pending        Not accepted until B is taken
+New AR while an R response is pending            Not accepted until R is taken
+START while running                              No effect
+ABORT while idle                                 No effect
+START and ABORT in one write                     ABORT acts, the core is idle
+IRQ_STATUS clear and event in one cycle          The event sets the bit
+CLEAR and PAIR_DONE event in one cycle           The count is 0 after the cycle
+ABORT while a fourth report is presented         It stays, and its acceptance counts the pair
+Fourth report accepted as a core reset starts    Counted if accepted at edge E or before (section 7)
+Fourth report accepted as a register reset ends  Counted if accepted at edge R + 1 or after (section 7)
+Fourth reports held back across pairs            Each counts when accepted, in order
+CONFIG write while pairs are in flight           Applies from the next pair's first beat
+Channel beat while both slots are full           Not accepted, ch_ready is low
+Channel beat while projection reads the store    Not accepted, ch_ready is low
+rpt_ready low while four reports wait            Scoring of the next pair waits
+===============================================  ===================================================
 
 7 Resets
 ========
 
-No port accepts a transfer while the logic behind it is in reset:
-``ch_ready`` and ``rpt_valid`` are low during a core reset, and
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low during a register reset. ``irq`` is low during a
-register reset. What each reset does alone, and the minimum lengths, are
-given in the specification, section 7. An access that starts in the first
-cycle after a reset input rises waits with its valid high and is accepted
-once the two-stage synchronizer has released the logic.
+No port accepts a transfer while the logic behind it is in reset. What each
+reset does alone, and the minimum lengths, are given in the specification,
+section 7. The cycles around a reset are counted from the following edges.
 
-Let E be the ``core_clk`` edge at which the synchronized core reset asserts.
-``ch_ready`` is low from E. ``rpt_valid`` comes from a register of the report
-buffer, which takes the reset at E + 1, so it falls at E + 1 and stays low
-while the reset lasts. A report accepted at E + 1 or before was presented by
-a buffer not yet reset, and when it is a fourth report it is counted: the
-pair toggle that carries PAIR_DONE to the register file is cleared only by
-the register reset, and a core reset does not mask it. A core reset alone
-therefore leaves IRQ_STATUS and PAIR_COUNT with every accepted fourth report
-counted, and discards the reports still in the buffer. Fourth reports
-accepted while the synchronized register reset is asserted are not counted.
+- E is the ``core_clk`` edge at which the synchronized core reset asserts,
+  the second ``core_clk`` edge that samples ``core_rst_n`` low.
+- S is the ``reg_clk`` edge at which the synchronized register reset
+  asserts, the second ``reg_clk`` edge that samples ``reg_rst_n`` low.
+- R is the ``reg_clk`` edge at which the synchronized register reset
+  releases, the second ``reg_clk`` edge that samples ``reg_rst_n`` high.
+
+``ch_ready`` and ``rpt_valid`` are low in every cycle from edge E until the
+synchronized core reset releases, whatever the report buffer holds.
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid`` and ``irq`` are low in every cycle from edge S until
+edge R. An access that starts in the first cycle after a reset input rises
+waits with its valid high and is accepted once the synchronizer has released
+the logic.
+
+The last report that can be accepted before a core reset is one accepted at
+E, whose handshake is in the cycle before E. When it is a fourth report it
+is counted: PAIR_DONE and PAIR_COUNT change at the first ``reg_clk`` edge
+after E, as in section 5, although the core is then in reset. The reports
+still in the buffer are discarded. After the release the core is idle, so
+``ch_ready`` stays low until START, and ``rpt_valid`` until the next pair has
+been scored.
+
+A register reset clears PAIR_DONE and PAIR_COUNT. After it they count the
+fourth reports accepted at ``core_clk`` edge R + 1 and later, and none of
+those accepted while the synchronized register reset is asserted, up to and
+including edge R.

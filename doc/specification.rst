@@ -265,20 +265,31 @@ synchronized in its own domain by a two-stage synchronizer. The minimum
 asserted length is 4 cycles of the domain's own clock for both
 ``core_rst_n`` and ``reg_rst_n``.
 
-A core reset alone clears the core: both channel slots, projection, the lanes,
-select and the report buffer. ``ch_ready`` and ``rpt_valid`` are low while the
-core is in reset, and the core is idle (not running) afterwards. The register
-file keeps its contents, and no command or event is created.
+The output register of each synchronizer drives its domain's reset tree. In
+the core domain the same register also drives a buffered branch of its own
+(``csi_reset_branch``), which gates ``rpt_valid`` and the report buffer's pop
+in select. The port and the pop therefore see the reset at the same edge, and
+no report is taken that the port did not show. The branch is driven by that
+register itself and never by a copy of it, because a copy fed from the first
+synchronizer stage can resolve one cycle apart from it.
 
-The pair-done toggle is the exception: it belongs to the register file's
-count, so a core reset keeps it and a register reset clears it (interface,
-section 7).
+A core reset alone clears the core: both channel slots, projection, the lanes,
+select and the report buffer. ``ch_ready`` and ``rpt_valid`` are low from the
+edge at which the synchronized core reset asserts, the reports still in the
+buffer are discarded, and the core is idle (not running) after the release.
+The register file keeps its contents.
 
 A register reset alone returns every register to its reset value and clears
 the AXI4-Lite channels. The core goes on with its current pairs and their
-latched configurations, and stays running or idle as it was. No command or
-event is created: while either domain is in reset, each command and event
-detector takes the current level of its toggle and gives no pulse.
+latched configurations, and stays running or idle as it was.
+
+Neither reset creates a command or an event. While either domain is in reset,
+the start, abort and stream-error detectors take the current level of their
+toggles and give no pulse. The pair-done toggle carries the register file's
+count. It is cleared only by the register reset and is kept through a core
+reset, so a fourth report accepted up to the edge at which the core reset
+asserts is counted. The cycles of these rules at the ports are given in the
+interface document, section 7.
 
 8 Units
 =======
@@ -306,12 +317,13 @@ csi_log2             core_clk   LOG2 of section 3.5, two-cycle pipeline
 csi_sram_*           core_clk   Macro wrappers with registered inputs and outputs
 csi_clock_gate       either     Integrated clock gate with test enable
 csi_reset_sync       either     Two-stage reset synchronizer
+csi_reset_branch     core_clk   Buffer of the report port's reset branch
 ===================  =========  ==================================================
 
 Every SRAM wrapper registers its inputs (ce, we, addr, wdata) and the macro's
 read data, so read data is valid 3 cycles after the request is presented and
 a write takes effect 2 cycles after. Internal resets are synchronous and
-active low (``rst_n``).
+active low (``rst_n``), except the gate of ``rpt_valid`` (section 7).
 
 8.2 Lane Interface
 ------------------
@@ -545,20 +557,33 @@ the lanes alone would take 21,846 cycles per subband.
 13 Revision History
 ===================
 
-Each release is listed in the following table with the layers that it
-changed. ID bits [11:8] read the metal revision.
+Each release is listed in the following table with its base-layer and metal
+revisions, which ID reads in bits [15:12] and [11:8], and the layers that it
+changed. Releases 1.0 and 1.1 have no revision fields in ID, and those bits
+read 0.
 
-=======  ========  ==============  =====================================================
-Release  Revision  Layers changed  Change and reason
-=======  ========  ==============  =====================================================
-1.0      0         All             First release.
-1.1      0         All             Spare-cell clusters in the base layers, and the ECO
-                                   stage. No change of function.
-1.2      1         M1 to M7, V1    PAIR_DONE and PAIR_COUNT follow the acceptance of a
-                   to V6           pair's fourth report, not its entry into the report
-                                   buffer, so that software that takes PAIR_DONE as the
-                                   sign that a pair's reports have left the block never
-                                   reads a partial pair. The pair toggle is kept through
-                                   a core reset, so that a report accepted just before
-                                   it is counted. ID reads the metal revision.
-=======  ========  ==============  =====================================================
+=======  ====  =====  ==============  ==================================================
+Release  Base  Metal  Layers changed  Change and reason
+=======  ====  =====  ==============  ==================================================
+1.0      0     0      All             First release.
+1.1      0     0      All             Spare-cell clusters in the base layers, and the
+                                      ECO stage. No change of function.
+1.2      0     1      M1 to M7, V1    PAIR_DONE and PAIR_COUNT follow the acceptance
+                      to V6           of a pair's fourth report, not its entry into
+                                      the report buffer, so that software that takes
+                                      PAIR_DONE as the sign that a pair's reports have
+                                      left the block never reads a partial pair. The
+                                      pair toggle is kept through a core reset, so
+                                      that a report accepted just before it is
+                                      counted. ID bits [11:8] read the metal revision.
+2.0      1     0      All             New base layers, with the function of release 1.2
+                                      in the sources and the limits of release 1.1's
+                                      base layers mended (integration notes, section
+                                      9.4). ``rpt_valid`` is low from the edge at which
+                                      the synchronized core reset asserts, one cycle
+                                      earlier than in releases 1.0 to 1.2, and the
+                                      report buffer's pop takes the same gate, so that
+                                      the report port offers no report while select is
+                                      in reset. ID bits [15:12] read the base-layer
+                                      revision.
+=======  ====  =====  ==============  ==================================================

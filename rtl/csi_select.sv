@@ -6,6 +6,7 @@ module csi_select #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   report_rst_n,
 
   // Lane scores
   input  logic [LANES-1:0]       score_valid,
@@ -204,7 +205,7 @@ module csi_select #(
   logic [52:0]      report_new;
 
   assign report_push = push_q & scoring_active & ~flush;
-  assign report_pop  = rpt_valid_q & rpt_ready;
+  assign report_pop  = rpt_valid & rpt_ready;
   assign report_new  = {current_sequence, current_nsb, push_combination_q, best_hypothesis_q, best_score_q};
 
   // The entry that takes a new report is chosen by the port's ready signal,
@@ -247,7 +248,10 @@ module csi_select #(
     end
   end
 
-  assign rpt_valid = rpt_valid_q;
+  // A report is withdrawn from the edge at which the core reset asserts, and
+  // the pop sees the same gate, so no report is taken that the port did not
+  // show.
+  assign rpt_valid = rpt_valid_q & report_rst_n;
   assign rpt_data  = {report_entry_q[0][52:37], 11'b0, report_entry_q[0][36:0]};
 
   assign report_buffer_empty = report_count_q == 3'd0;

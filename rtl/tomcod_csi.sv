@@ -68,6 +68,16 @@ module tomcod_csi #(
     .rst_n    (reg_rst_sync_n)
   );
 
+  // The report port and its pop take the synchronized core reset through a
+  // branch of their own, which layout keeps off the reset tree, so that
+  // rpt_valid falls at the edge at which the reset asserts.
+  logic report_rst_n;
+
+  csi_reset_branch u_report_reset (
+    .rst_in_n (core_rst_sync_n),
+    .rst_n    (report_rst_n)
+  );
+
   assign core_reset_active = ~core_rst_sync_n;
   assign reg_reset_active  = ~reg_rst_sync_n;
 
@@ -445,6 +455,7 @@ module tomcod_csi #(
   ) u_select (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .report_rst_n        (report_rst_n),
     .score_valid         (score_valid),
     .score               (score),
     .score_tag           (score_tag),
