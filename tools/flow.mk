@@ -36,7 +36,7 @@ synth-lanes: $(SETUP)/setup.tcl
 # ============================================================================
 # Layout stages (laypnr)
 # ============================================================================
-STAGE_ENV = FLOW_SETUP=$(SETUP)/setup.tcl FLOW_TOP=$(BLOCK) FLOW_OUT=$(OUT) FLOW_SDC=$(FUNC_SDC) \
+STAGE_ENV = FLOW_SETUP=$(SETUP)/setup.tcl FLOW_TOP=$(BLOCK) FLOW_OUT=$(OUT) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
             FLOW_THREADS=$(THREADS) REPORTS_DIR=$(OUT)/reports
 
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -113,7 +113,7 @@ $(OUT)/equivalence/pass: $(STAMPS)/equivalence
 TB_DIR ?= tb
 XCHECK_FILES = $(RTL) $(TB_DIR)/models/fakeram_256x64.sv $(TB_DIR)/models/fakeram7_128x64.sv \
                $(TB_DIR)/models/fakeram7_2048x39.sv $(TB_DIR)/models/fakeram7_64x21.sv \
-               $(TB_DIR)/models/ICGx1_ASAP7_75t_L.sv $(TB_DIR)/xcheck_tb.sv
+               $(TB_DIR)/models/ICGx1_ASAP7_75t_L.sv $(TB_DIR)/models/BUFx4_ASAP7_75t_L.sv $(TB_DIR)/xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(OUT)/checks
