@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=stalls+report_hold +seed=6",
       "+test=registers+id +seed=7",
-      "+test=resets+report_reset +seed=8",
+      "+test=resets+report_reset+report_register_reset +seed=8",
       "+test=errors+report_abort +seed=9",
       "+test=extremes +seed=10"
     ],

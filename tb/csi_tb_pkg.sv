@@ -15,9 +15,10 @@ package csi_tb_pkg;
   localparam logic [11:0] ADDR_PAIR_COUNT  = 12'h018;
   localparam logic [11:0] ADDR_ERROR_COUNT = 12'h01C;
 
-  // ID: 0x7C51 in [31:16], metal revision in [11:8], LANES in [7:0]
+  // ID: 0x7C51 in [31:16], base-layer revision in [15:12], metal revision
+  // in [11:8], LANES in [7:0]
   localparam int          LANES    = 3;
-  localparam logic [31:0] ID_BASE  = 32'h7C51_0100;
+  localparam logic [31:0] ID_BASE  = 32'h7C51_1000;
   localparam logic [31:0] ID_VALUE = ID_BASE + 32'(LANES);
 
   localparam logic [31:0] CTRL_START = 32'h1;

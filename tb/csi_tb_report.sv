@@ -23,6 +23,7 @@ module csi_tb_report (
 
   logic [63:0] expected[$];
   int          accepted   = 0;
+  int          fourth_accepted = 0;
   longint      accept_time [int];
   longint      present_time [int];
   longint      first_valid_time = -1;
@@ -77,9 +78,9 @@ module csi_tb_report (
   longint      head_time  = -1;
 
   // The synchronized reset asserts at the second edge that samples the
-  // port low (edge E), and the report buffer takes it at E + 1. A handshake
-  // up to E + 1 still counts, and rpt_valid must be low from the next edge
-  // until the second edge after the release.
+  // port low (edge E). A handshake up to E still counts, and rpt_valid must
+  // be low from E + 1 until the second edge after the release, the last one
+  // at which the synchronized reset is still asserted.
   always @(posedge sample) begin
     if (!port_rst_n) begin
       low_run++;
@@ -95,12 +96,12 @@ module csi_tb_report (
         release_run++;
       low_run = 0;
     end
-    if ((!port_rst_n && low_run >= 4) || (release_run >= 1 && release_run <= 2)) begin
+    if ((!port_rst_n && low_run >= 3) || (release_run >= 1 && release_run <= 2)) begin
       if (rpt_valid !== 1'b0)
-        bench_fail($sformatf("rpt_valid high at edge %0d, %0d edges after the synchronized core reset asserted", now, reset_edges));
+        bench_fail($sformatf("rpt_valid high at edge %0d, E + %0d, while the synchronized core reset is asserted", now, reset_edges));
     end
 
-    live = reset_seen && (port_rst_n || low_run <= 3);
+    live = reset_seen && (port_rst_n || low_run <= 2);
     if (!live)
       head_time = -1;
     if (live) begin
@@ -123,6 +124,8 @@ module csi_tb_report (
         if (expected.size() != 0)
           void'(expected.pop_front());
         accepted++;
+        if (rpt_data[32:31] == 2'd3)
+          fourth_accepted++;
         accept_time[accepted] = longint'(now);
         present_time[accepted] = head_time;
         head_time = -1;

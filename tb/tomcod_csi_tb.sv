@@ -1751,21 +1751,22 @@ module tomcod_csi_tb;
     check_irq(1'b0, "irq for a pair whose fourth report was dropped");
   endtask
 
-  function automatic string edge_name(input int offset);
+  function automatic string edge_name(input int offset, input string origin = "A");
     if (offset == 0)
-      return "A";
-    return $sformatf("A%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+      return origin;
+    return $sformatf("%s%s%0d", origin, (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
   endfunction
 
   // E, the edge at which the synchronized core reset asserts, is placed
   // offset edges after the acceptance edge A, whose parity is phase. The
   // fourth report is taken when presented or one cycle later, at the cycle
   // that the schedule gives, or after a hold of 12 or 13 cycles.
-  task automatic reset_step(input int phase, input int offset, input bit held, inout int counted);
+  task automatic reset_step(input int phase, input int offset, input bit held, input int count_base);
     longint presented;
     longint accept_edge;
     longint reset_edge;
     int     base;
+    int     counted;
     bit     ok;
     bit     took;
 
@@ -1784,7 +1785,8 @@ module tomcod_csi_tb;
       accept_edge++;
     reset_edge = accept_edge + offset;
 
-    // core_rst_n is sampled low from edge E - 1, so E is the second such edge
+    // core_rst_n is sampled low from edge E - 1, so E is the second such
+    // edge, and the synchronized reset is released at E + 4
     fork
       begin
         while (longint'(core_cycle) < accept_edge - 2)
@@ -1798,19 +1800,27 @@ module tomcod_csi_tb;
           @(posedge core_drive);
         core_reset_pulse();
       end
+      begin
+        while (longint'(core_cycle) < reset_edge + 1)
+          @(posedge core_sample);
+        for (int k = 1; k <= 4; k++) begin
+          if (rpt_valid !== 1'b0)
+            bench_fail($sformatf("core reset at E = %s (A = %0d): rpt_valid high at E + %0d", edge_name(offset), accept_edge, k));
+          @(posedge core_sample);
+        end
+      end
     join
     wait_core(60);
 
-    // The report buffer takes the reset at E + 1, so a report presented
-    // then is still taken at that edge.
+    // The report port is gated from E on, so a report is taken at E at the latest.
     took = (u_rpt.accepted == base + 4);
-    if (took != (offset >= -1))
+    if (took != (offset >= 0))
       bench_fail($sformatf("core reset at E = %s (A = %0d): fourth report accepted %0d, expected %0d",
-                           edge_name(offset), accept_edge, took, offset >= -1));
+                           edge_name(offset), accept_edge, took, offset >= 0));
     if (took && u_rpt.accept_time[base + 4] != accept_edge)
       bench_fail($sformatf("fourth report accepted at %0d, planned %0d", u_rpt.accept_time[base + 4], accept_edge));
     u_rpt.trim(0);
-    counted += int'(took);
+    counted = u_rpt.fourth_accepted - count_base;
     expect_reg(ADDR_PAIR_COUNT, 32'(counted), 32'hFFFF, {"PAIR_COUNT after a core reset at E = ", edge_name(offset)});
     expect_reg(ADDR_IRQ_STATUS, {31'b0, took}, 32'h1, {"PAIR_DONE after a core reset at E = ", edge_name(offset)});
     check_irq(took, {"irq after a core reset at E = ", edge_name(offset)});
@@ -1822,20 +1832,84 @@ module tomcod_csi_tb;
   endtask
 
   task automatic test_report_reset();
-    int counted;
+    int count_base;
+    int steps;
     load_case("kat");
-    watchdog_cycles = 20000 + 28 * 30000 * pair_nsb(0);
+    // unheld and held placements, both phases
+    steps = 2 * (11 + 5);
+    watchdog_cycles = 20000 + (steps + 2) * 30000 * pair_nsb(0);
     power_on_reset();
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     reg_write(ADDR_CONFIG, case_config[0]);
-    counted = 0;
+    count_base = u_rpt.fourth_accepted;
     for (int phase = 0; phase < 2; phase++)
       for (int offset = -6; offset <= 4; offset++)
-        reset_step(phase, offset, 0, counted);
+        reset_step(phase, offset, 0, count_base);
     for (int phase = 0; phase < 2; phase++)
-      for (int offset = -1; offset <= 1; offset++)
-        reset_step(phase, offset, 1, counted);
-    final_counts(counted, 0, "core reset sweep");
+      for (int offset = -3; offset <= 1; offset++)
+        reset_step(phase, offset, 1, count_base);
+    final_counts(u_rpt.fourth_accepted - count_base, 0, "core reset sweep");
+  endtask
+
+  // R, the register clock edge at which the synchronized register reset
+  // releases, is placed offset core edges before the acceptance edge A of a
+  // held fourth report. The register reset comes alone and the core keeps
+  // running through it.
+  task automatic register_reset_step(input int offset, input int sequence_number);
+    longint presented;
+    longint accept_edge;
+    longint release_edge;
+    int     base;
+    bit     ok;
+    bit     counted;
+
+    reg_write(ADDR_CONFIG, case_config[0]);
+    base = u_rpt.accepted;
+    expect_pair(0, sequence_number);
+    send_pair(0, sequence_number, ok);
+    wait_fourth(base, presented);
+    accept_edge = presented + 24;
+    if ((accept_edge - offset) % 2 != 0)
+      accept_edge++;
+    release_edge = accept_edge - offset;
+
+    // reg_rst_n low on the register edges R - 10 to R - 4, so the
+    // synchronizer asserts at R - 8 and releases at R
+    fork
+      accept_at(accept_edge, base);
+      begin
+        while (longint'(core_cycle) < release_edge - 11)
+          @(posedge core_drive);
+        reg_rst_n = 1'b0;
+        while (longint'(core_cycle) < release_edge - 3)
+          @(posedge core_drive);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_core(60);
+
+    // Counted only when accepted after R, as the count restarts at R.
+    counted = (offset >= 1);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    expect_reg(ADDR_PAIR_COUNT, 32'(counted), 32'hFFFF, {"PAIR_COUNT after a register reset with A = ", edge_name(offset, "R")});
+    expect_reg(ADDR_IRQ_STATUS, {31'b0, counted}, 32'h1, {"PAIR_DONE after a register reset with A = ", edge_name(offset, "R")});
+    check_irq(counted, {"irq after a register reset with A = ", edge_name(offset, "R")});
+    $display("register reset released at R = %0d, fourth report accepted at A = %0d: PAIR_COUNT %0d",
+             release_edge, accept_edge, counted);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    u_rpt.hold = 0;
+  endtask
+
+  task automatic test_report_register_reset();
+    load_case("kat");
+    watchdog_cycles = 20000 + 7 * 30000 * pair_nsb(0);
+    power_on_reset();
+    start_core();
+    for (int offset = -2; offset <= 2; offset++)
+      register_reset_step(offset, offset + 2);
+    final_counts(1, 0, "register reset sweep");
+    expect_status(4'b0001, "running after the register resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1846,7 +1920,7 @@ module tomcod_csi_tb;
     watchdog_cycles = 2000;
     power_on_reset();
     reg_read(ADDR_ID, data);
-    $display("ID %h: metal revision %0d, %0d lanes", data, data[11:8], data[7:0]);
+    $display("ID %h: base-layer revision %0d, metal revision %0d, %0d lanes", data, data[15:12], data[11:8], data[7:0]);
     if (data !== ID_VALUE)
       bench_fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
   endtask
@@ -1903,6 +1977,8 @@ module tomcod_csi_tb;
           test_report_abort();
         "report_reset":
           test_report_reset();
+        "report_register_reset":
+          test_report_register_reset();
         "id":
           test_id();
         default:
