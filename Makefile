@@ -16,6 +16,7 @@ SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null | head -1)
 DESIGN   ?= design.json
 RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/$(BLOCK).func.sdc
+SHIFT_SDC := constraints/$(BLOCK).shift.sdc
 SDC      := $(wildcard constraints/*.sdc)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
@@ -23,6 +24,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOORPLAN_TCL ?= flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/scan/swap.tcl flow/$(BLOCK)/pdn.tcl \
                  flow/$(BLOCK)/spares.tcl
 PLACE_TCL     ?= flow/$(BLOCK)/place.tcl
+PLACE_SOURCED ?= flow/$(BLOCK)/spares_reg.tcl
 CTS_TCL       ?= flow/$(BLOCK)/clock.tcl
 ROUTE_TCL     ?= flow/$(BLOCK)/route.tcl
 FINISH_TCL    ?= flow/$(BLOCK)/finish.tcl
@@ -92,7 +94,7 @@ $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
 	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
 
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
-	$(call stamp,$(OUT)/2_floorplan.odb $(SDC) $(FLOW_LIB) $(PLACE_TCL) $(SCAN_TCL) \
+	$(call stamp,$(OUT)/2_floorplan.odb $(SDC) $(FLOW_LIB) $(PLACE_TCL) $(PLACE_SOURCED) $(SCAN_TCL) \
 	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
 
 $(STAMPS)/cts: $(OUT)/3_place.odb FORCE

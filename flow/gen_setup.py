@@ -73,6 +73,11 @@ CLOCK_INVERTERS = [
      "LVT x8 to x13, the strongest plain inverters below x16"),
 ]
 CLOCK_ROOT = ("BUFx16f_ASAP7_75t_L", "strongest clock buffer of the list, at the southwest corner")
+REG_CLK_LEAD = (8.1, "drift of reg_clk against core_clk at the crossing registers from the clock tree stage "
+                     "(estimate after the tree) to the routed layout (extracted, SS): +14.3 ps in release 1.1 "
+                     "by the means of all registers, +8.1 ps in the first release 2.0 trial by the crossing "
+                     "registers (core_clk -9.8 ps, reg_clk -1.7 ps), whose routed worst crossing skew was "
+                     "-20.2 ps with a lead of 14.3")
 
 # Percent of the cells' 320 ps slew limit that electrical repair keeps in hand
 SLEW_MARGIN = (55, "repair holds estimated slews to 144 ps, about a sixth of the 909 ps period; in passes 3 "
@@ -330,6 +335,7 @@ def main():
     put("clock_buffers", tcl_list(CLOCK_BUFFERS[0][0].split()), CLOCK_BUFFERS[0][1])
     put("clock_inverters", tcl_list(CLOCK_INVERTERS[0][0].split()), CLOCK_INVERTERS[0][1])
     put("clock_root", CLOCK_ROOT[0], CLOCK_ROOT[1])
+    put("reg_clk_lead", REG_CLK_LEAD[0], REG_CLK_LEAD[1])
     put("hold_cells", tcl_list(HOLD_CELLS[0][0].split()), HOLD_CELLS[0][1])
     put("delay_cells", tcl_list(DELAY_CELLS[0].split()), DELAY_CELLS[1])
     put("slew_margin", SLEW_MARGIN[0], SLEW_MARGIN[1])

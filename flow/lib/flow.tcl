@@ -56,8 +56,34 @@ proc flow_read_netlist {netlist} {
 }
 
 proc flow_read_constraints {} {
+  set_mode func
   foreach sdc $::flow(sdc) {
     read_sdc $sdc
+  }
+}
+
+# Mode shift beside func, with scenes at SS and FF, for the stages that
+# repair hold. scan_en is held at 1 as in sign-off's shift mode, and the
+# scenes come before the constraints, whose port budgets time the tree.
+proc flow_read_shift_mode {} {
+  set_mode shift
+  foreach {scene corner} {shift_slow slow shift_fast fast} {
+    define_scene $scene -mode shift -liberty [concat $::setup(libs,$corner) $::setup(macro_libs)]
+  }
+  set_case_analysis 1 [get_ports scan_en]
+  read_sdc $::flow(shift_sdc)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Worst slacks of every scene, in ps
+proc flow_report_scenes {label} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    if {[catch {sta::worst_slack -max -scene $scene} setup]} {
+      continue
+    }
+    set hold [sta::worst_slack -min -scene $scene]
+    puts [format "%s: scene %-10s setup %8.1f ps, hold %7.1f ps" $label $scene $setup $hold]
   }
 }
 

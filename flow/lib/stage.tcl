@@ -9,6 +9,7 @@ set ::flow(stage)   $::env(FLOW_STAGE)
 set ::flow(out)     $::env(FLOW_OUT)
 set ::flow(input)   $::env(FLOW_INPUT)
 set ::flow(sdc)     $::env(FLOW_SDC)
+set ::flow(shift_sdc) [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : ""}]
 set ::flow(threads) $::env(FLOW_THREADS)
 set_thread_count $::flow(threads)
 

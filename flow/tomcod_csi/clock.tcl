@@ -80,10 +80,70 @@ puts [format "clock: tree built, mean arrival core_clk %.1f ps, reg_clk %.1f ps"
 # ============================================================================
 # Register clock delay
 # ============================================================================
-# The reg_clk tree is delayed to the mean arrival of the core_clk tree, so
-# that the synchronous crossings between the two domains need no hold
-# padding. Buffers go in at the root next to the clock port, one at a time
-# while the next one would bring the two means closer.
+# The reg_clk tree is delayed at its root so that both trees arrive together
+# at the registers of the crossings between them once routed. The delay is
+# aimed at those registers, with reg_clk's arrivals taken later by the lead,
+# its drift against core_clk from this stage to the routed layout. Whole
+# buffers come first, then a choice of buffer sizes gives steps of a few ps.
+proc crossing_pairs {} {
+  set pairs {}
+  foreach {launch capture} {core_clk reg_clk reg_clk core_clk} {
+    foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                        -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set start [get_property $path_end startpoint]
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set launch_pin [lindex [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock"] 0]
+      lappend pairs [list $launch $launch_pin [get_property $path_end endpoint_clock_pin]]
+    }
+  }
+  return $pairs
+}
+
+# Worst launch less capture arrival over the crossings, in ps
+proc crossing_skew {pairs lead} {
+  set worst 0.0
+  foreach pair $pairs {
+    lassign $pair launch launch_pin capture_pin
+    set skew [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
+    set skew [expr {$launch eq "reg_clk" ? $skew + $lead : $skew - $lead}]
+    if {abs($skew) > abs($worst)} {
+      set worst $skew
+    }
+  }
+  return $worst
+}
+
+# Delay that centres the crossings, from the worst skew of each direction
+proc crossing_delay {pairs lead} {
+  set early -1e30
+  set late  -1e30
+  foreach pair $pairs {
+    lassign $pair launch launch_pin capture_pin
+    set skew [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
+    if {$launch eq "reg_clk"} {
+      set skew [expr {$skew + $lead}]
+      set early [expr {max($early, -$skew)}]
+      set late  [expr {max($late, $skew)}]
+    } else {
+      set skew [expr {$skew - $lead}]
+      set early [expr {max($early, $skew)}]
+      set late  [expr {max($late, -$skew)}]
+    }
+  }
+  return [expr {($early - $late) / 2.0}]
+}
+
+set crossings [crossing_pairs]
+if {[llength $crossings] == 0} {
+  error "clock: no register path between core_clk and reg_clk"
+}
+set reg_lead $::setup(reg_clk_lead)
+set delay_target [crossing_delay $crossings $reg_lead]
+puts [format "clock: %d crossings, worst skew %.1f ps with a reg_clk lead of %.1f ps, delay wanted %.1f ps" \
+  [llength $crossings] [crossing_skew $crossings $reg_lead] $reg_lead $delay_target]
+
 set reg_port      [get_ports reg_clk]
 set reg_root_net  [get_nets -of_objects $reg_port]
 set reg_port_term [$block findBTerm reg_clk]
@@ -92,18 +152,63 @@ set delay_x [expr {max([$reg_port_box xMin] / double($dbu), 3.0)}]
 set delay_y [expr {max([$reg_port_box yMin] / double($dbu), 3.0)}]
 set delay_cell    [lindex $::setup(clock_buffers) 0]
 set delay_step    16.0
-set delay_count   0
-while {$core_mean - $reg_mean > $delay_step / 2.0 && $delay_count < 16} {
-  insert_buffer -buffer_cell $delay_cell -net [get_full_name $reg_root_net] \
+set delay_added   0.0
+set delay_buffers {}
+set reference_mean [mean_register_arrival reg_clk]
+while {$delay_target - $delay_added > $delay_step / 2.0 && [llength $delay_buffers] < 16} {
+  set before [get_full_name $reg_root_net]
+  insert_buffer -buffer_cell $delay_cell -net $before \
     -location [list $delay_x $delay_y] -buffer_name reg_clk_delay -net_name reg_clk_delayed
-  incr delay_count
+  foreach iterm [[$block findNet $before] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match reg_clk_delay* [$inst getName]] && [lsearch -exact $delay_buffers $inst] < 0} {
+      lappend delay_buffers $inst
+    }
+  }
   estimate_parasitics -placement
-  set previous_mean $reg_mean
-  set reg_mean [mean_register_arrival reg_clk]
-  set delay_step [expr {max($reg_mean - $previous_mean, 1.0)}]
+  set previous $delay_added
+  set delay_added [expr {[mean_register_arrival reg_clk] - $reference_mean}]
+  set delay_step [expr {max($delay_added - $previous, 1.0)}]
 }
-puts [format "clock: %d delay buffers on reg_clk, mean arrival core_clk %.1f ps, reg_clk %.1f ps" \
-  $delay_count $core_mean $reg_mean]
+
+# Sizes of each delay buffer, kept where the worst crossing skew falls
+set size_choices {}
+foreach name [concat {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} $::setup(clock_buffers)] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL" && [lsearch -exact $size_choices $master] < 0} {
+    lappend size_choices $master
+  }
+}
+set best_skew [crossing_skew $crossings $reg_lead]
+foreach inst $delay_buffers {
+  set best_master [$inst getMaster]
+  foreach master $size_choices {
+    if {$master eq [$inst getMaster]} {
+      continue
+    }
+    set kept [$inst getMaster]
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set skew [crossing_skew $crossings $reg_lead]
+    if {abs($skew) < abs($best_skew) - 0.05} {
+      set best_skew $skew
+      set best_master $master
+    } else {
+      $inst swapMaster $kept
+    }
+  }
+  if {$best_master ne [$inst getMaster]} {
+    $inst swapMaster $best_master
+  }
+}
+estimate_parasitics -placement
+set sizes {}
+foreach inst $delay_buffers {
+  lappend sizes [[$inst getMaster] getName]
+}
+puts [format "clock: %d delay buffers on reg_clk (%s), %.1f ps added, worst crossing skew %.1f ps here and %.1f ps with the lead" \
+  [llength $delay_buffers] [join $sizes " "] [expr {[mean_register_arrival reg_clk] - $reference_mean}] \
+  [crossing_skew $crossings 0.0] $best_skew]
 
 # ============================================================================
 # Macro clock buffers
@@ -259,7 +364,9 @@ detailed_placement
 set ::clock_tree_built 1
 flow_read_constraints
 set_propagated_clock [all_clocks]
+flow_read_shift_mode
 estimate_parasitics -placement
+flow_report_scenes "clock: before repair"
 
 report_clock_latency > $reports_dir/4_cts_latency.rpt
 report_clock_skew    > $reports_dir/4_cts_skew.rpt
@@ -269,11 +376,13 @@ report_worst_slack -min
 # ============================================================================
 # Repair at both corners
 # ============================================================================
-# Both corners are loaded by the flow, so setup is repaired at SS and hold
-# at SS and FF in one pass each.
+# Both corners of both modes are loaded, so setup is repaired at SS and
+# hold at SS and FF in func and shift in one pass each.
 flow_repair {*}$::setup(margin,cts)
 detailed_placement
 check_placement
+estimate_parasitics -placement
+flow_report_scenes "clock: after repair"
 
 estimate_parasitics -placement
 report_clock_skew > $reports_dir/4_cts_skew_repaired.rpt

@@ -11,13 +11,45 @@ file mkdir $reports_dir
 # Timing-driven global placement
 # A density of 0.60, a few points over the utilization, leaves room for the
 # repair buffers and the clock tree.
+set block [ord::get_db_block]
+
+# Report reset branch
+# The kept buffer in front of the rpt_valid gate and the report pop takes
+# its input from the top of the core reset tree, beside the synchronizer,
+# rather than from a leaf of the tree that synthesis built, so that the gate
+# closes early in the cycle in which the reset asserts.
+set branch [$block findInst u_report_reset.u_cell]
+if {$branch eq "NULL"} {
+  error "place: no report reset branch u_report_reset.u_cell"
+}
+set branch_input [$branch findITerm A]
+set reset_root [$branch_input getNet]
+for {set depth 0} {$depth < 16} {incr depth} {
+  set driver ""
+  foreach iterm [$reset_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    break
+  }
+  set reset_root [[$driver findITerm A] getNet]
+}
+$branch_input disconnect
+$branch_input connect $reset_root
+set_dont_touch [get_cells u_report_reset.u_cell]
+puts "place: report reset branch driven from [$reset_root getName]"
+
 set place_density 0.60
 global_placement -timing_driven -density $place_density
 
 # Reset synchronizers
-# Both stages move beside their reset port at the southwest corner. The
-# placer would pull them to the middle, because their output fans out over
-# the whole die. The legalizer finds them free sites there.
+# The placer would pull them to the middle of their loads, away from their
+# ports. The register reset's stages stand beside its port at the southwest
+# corner. The core reset's stages stand together at the core's centre, east
+# of any macro there, so that the tree and the report branch start near
+# their loads; the wire from the port is asynchronous.
 proc reset_port {inst} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -38,8 +70,21 @@ proc reset_port {inst} {
   return ""
 }
 
-set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2 / $row_height * $row_height}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$centre_x >= [$box xMin] && $centre_x <= [$box xMax] && $centre_y >= [$box yMin] && $centre_y <= [$box yMax]} {
+    set centre_x [expr {[$box xMax] + 2 * $row_height}]
+  }
+}
+
 foreach first [$block getInsts] {
   if {![string match *sync_stage1* [$first getName]]} {
     continue
@@ -49,13 +94,21 @@ foreach first [$block getInsts] {
   if {$port eq "" || $second eq "NULL"} {
     error "place: synchronizer [$first getName] has no reset port or second stage"
   }
-  set port_box [$port getBBox]
-  set x [$port_box xMin]
-  set y [[$block getCoreArea] yMin]
-  $first  setLocation $x [expr {$y + $row_height}]
-  $second setLocation $x [expr {$y + 2 * $row_height}]
-  puts "place: [$first getName] and its second stage beside [$port getName]"
+  if {[$port getName] eq "core_rst_n"} {
+    set x $centre_x
+    set y $centre_y
+  } else {
+    set x [[$port getBBox] xMin]
+    set y [expr {[$core yMin] + $row_height}]
+  }
+  $first  setLocation $x $y
+  $second setLocation $x [expr {$y + $row_height}]
+  puts [format "place: %s and its second stage at (%.1f, %.1f) um, port %s" [$first getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$port getName]]
 }
+
+# Spare flops of reg_clk
+source [file join [file dirname [info script]] spares_reg.tcl]
 
 # Scan chains by location
 source [file join [file dirname [info script]] .. scan stitch.tcl]

@@ -25,9 +25,11 @@ if {$::flow(stage) eq "5_1_grt"} {
     -congestion_report_file $reports_dir/5_1_grt_congestion.rpt \
     -verbose
 
+  flow_read_shift_mode
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  flow_report_scenes "route: before repair"
 
   # ==========================================================================
   # Repair on the global routes
@@ -42,6 +44,7 @@ if {$::flow(stage) eq "5_1_grt"} {
   global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repaired.rpt
 
   estimate_parasitics -global_routing
+  flow_report_scenes "route: after repair"
   report_clock_skew > $reports_dir/5_1_grt_skew.rpt
   report_tns
   report_wns

@@ -9,6 +9,8 @@ from common import CHECKS, fail, need_file, run_openroad
 NAME = "clock_tree"
 INSERTION_PS = {"core_clk": 350.0, "reg_clk": 420.0}
 SKEW_PS = 80.0
+# Crossing skew of the release 2.0 base layers, from the balance of reg_clk
+CROSSING_PS = 20.0
 
 
 def main():
@@ -47,12 +49,13 @@ def main():
             fail(NAME, f"no register-to-register path between core_clk and reg_clk at {corner}")
         print(f"{corner:8} crossing  {count:6d} paths, worst skew {skew:.1f} ps ({crossings[0][4]})")
         worst["crossing"] = max(worst["crossing"], abs(skew))
-        if abs(skew) > SKEW_PS:
-            misses.append(f"crossing skew {skew:.1f} ps at {corner}")
+        if abs(skew) > CROSSING_PS:
+            misses.append(f"crossing skew {skew:.1f} ps at {corner} ({crossings[0][4]})")
 
     figure = (f"insertion core_clk {worst['insertion']['core_clk']:.1f} ps (limit {INSERTION_PS['core_clk']:.0f}), "
               f"reg_clk {worst['insertion']['reg_clk']:.1f} ps (limit {INSERTION_PS['reg_clk']:.0f}), "
-              f"skew {worst['skew']:.1f} ps, crossing skew {worst['crossing']:.1f} ps (limit {SKEW_PS:.0f})")
+              f"skew {worst['skew']:.1f} ps (limit {SKEW_PS:.0f}), crossing skew {worst['crossing']:.1f} ps "
+              f"(limit {CROSSING_PS:.0f})")
     if misses:
         print(f"FAIL {NAME}: {figure}; " + "; ".join(misses))
         raise SystemExit(1)

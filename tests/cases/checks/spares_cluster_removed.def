@@ -1,5 +1,5 @@
 # bad input of signoff/checks/spares.py, written by hand: cluster spare_01
-# of spares_plan.tsv is missing, so u_far lies
+# of spares_plan.tsv is missing with its reg_clk row, so u_far lies
 # about 70 um from the only complete cluster
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -7,11 +7,19 @@ BUSBITCHARS "[]" ;
 DESIGN spares_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 10000 ) ;
-COMPONENTS 5 ;
+COMPONENTS 7 ;
     - spare_00_nand_a NAND2xp5_ASAP7_75t_L + FIXED ( 10000 2160 ) N ;
     - spare_00_inv_a INVx1_ASAP7_75t_L + FIXED ( 10216 2160 ) N ;
+    - spare_00_reg_flop_a SDFHx1_ASAP7_75t_R + FIXED ( 10000 2430 ) FS ;
     - u_near NAND2xp5_ASAP7_75t_L + PLACED ( 20000 2160 ) N ;
+    - u_reg SDFHx1_ASAP7_75t_R + PLACED ( 14000 2160 ) N ;
     - u_far INVx1_ASAP7_75t_L + PLACED ( 80000 2160 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_L + FIXED ( 2160 2160 ) N ;
 END COMPONENTS
+PINS 1 ;
+    - reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 1 ;
+    - reg_clk ( PIN reg_clk ) ( u_reg CLK ) ( spare_00_reg_flop_a CLK ) + USE CLOCK ;
+END NETS
 END DESIGN

@@ -1,0 +1,35 @@
+# bad input of signoff/checks/spares.py, written by hand: both clusters of
+# spares_plan.tsv and spares_reg_plan.tsv are complete, but the CLK of
+# spare_00_reg_flop_a, the reg_clk spare nearest u_reg_a, is moved to the
+# core_clk leaf, so u_reg_a lies about 50 um from a spare on reg_clk
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN spares_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 10000 ) ;
+COMPONENTS 12 ;
+    - spare_00_nand_a NAND2xp5_ASAP7_75t_L + FIXED ( 10000 2160 ) N ;
+    - spare_00_inv_a INVx1_ASAP7_75t_L + FIXED ( 10216 2160 ) N ;
+    - spare_00_reg_flop_a SDFHx1_ASAP7_75t_R + FIXED ( 10000 2430 ) FS ;
+    - spare_01_nand_a NAND2xp5_ASAP7_75t_L + FIXED ( 70000 2160 ) N ;
+    - spare_01_inv_a INVx1_ASAP7_75t_L + FIXED ( 70216 2160 ) N ;
+    - spare_01_reg_flop_a SDFHx1_ASAP7_75t_R + FIXED ( 70000 2430 ) FS ;
+    - reg_clk_leaf_buffer BUFx4_ASAP7_75t_L + PLACED ( 34000 2700 ) N ;
+    - core_clk_leaf_buffer BUFx4_ASAP7_75t_L + PLACED ( 30000 2700 ) N ;
+    - u_reg_a SDFHx1_ASAP7_75t_R + PLACED ( 20000 2160 ) N ;
+    - u_reg_b SDFHx1_ASAP7_75t_R + PLACED ( 60000 2160 ) N ;
+    - u_core SDFHx1_ASAP7_75t_R + PLACED ( 30000 2160 ) N ;
+    - tap_0 TAPCELL_ASAP7_75t_L + FIXED ( 2160 2160 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;
+    - reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 4 ;
+    - core_clk ( PIN core_clk ) ( core_clk_leaf_buffer A ) + USE CLOCK ;
+    - core_clk_leaf ( core_clk_leaf_buffer Y ) ( u_core CLK ) ( spare_00_reg_flop_a CLK ) + USE CLOCK ;
+    - reg_clk ( PIN reg_clk ) ( reg_clk_leaf_buffer A ) + USE CLOCK ;
+    - reg_clk_leaf ( reg_clk_leaf_buffer Y ) ( u_reg_a CLK ) ( u_reg_b CLK ) ( spare_01_reg_flop_a CLK ) + USE CLOCK ;
+END NETS
+END DESIGN
