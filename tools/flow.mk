@@ -124,10 +124,11 @@ xcheck:
 	@grep "^XCHECK" $(OUT)/checks/xcheck.log
 
 # ============================================================================
-# Metal ECO (gatesyn, laypnr)
+# Metal-only ECO (gatesyn, laypnr, openroad)
 # ============================================================================
 # Needs from the Makefile: ECO_BUILD, ECO_SRC, ECO_SYNTH, ECO_OUT, ECO_RTL, BASE_OUT,
-# METAL_PATCH, the reserves, modes and corners.
+# METAL_BASE_MD5, METAL_CHANGE, the reserves, modes and corners; from views.mk:
+# EXTRACT_VERSION.
 $(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json $(SETUP)/setup.tcl FORCE
 	$(call stamp,tools/synth.tcl $(ECO_RTL) $(SDC) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(SYNTH_VERSION) LANES=$(LANES))
 
@@ -135,36 +136,57 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(ECO_SYNTH)/logs
 	$(call run_logged,env $(SYNTH_ENV) SYNTH_FILES="$(ECO_RTL)" SYNTH_OUT=$(ECO_SYNTH) gatesyn tools/synth.tcl,$(ECO_SYNTH)/logs/1_synth.log)
 
-# The base database is the one that make builds from release 1.1's inputs,
-# and must be that release's (eco/base.md5 holds its DEF's digest).
+# The stage runs only on the base whose DEF has the digest given.
 $(ECO_BUILD)/stamps/metal: $(BASE_OUT)/6_final.odb FORCE
-	$(call stamp,$(BASE_OUT)/6_final.odb $(METAL_PATCH) eco/base.md5 flow/$(BLOCK)/metal.tcl $(SDC) $(FLOW_LIB) \
-	  flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	$(call stamp,$(BASE_OUT)/6_final.odb $(METAL_CHANGE) flow/$(BLOCK)/metal.tcl $(SDC) $(FLOW_LIB) \
+	  flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) \
+	  base=$(METAL_BASE_MD5))
 
 $(ECO_OUT)/7_metal.odb: $(ECO_BUILD)/stamps/metal
 	@mkdir -p $(ECO_OUT)/logs
 	@base=$$(md5sum < $(BASE_OUT)/6_final.def | cut -d' ' -f1); \
-	if [ "$$base" != "$$(cut -d' ' -f1 eco/base.md5)" ]; then \
-	  echo "metal: $(BASE_OUT)/6_final.def has md5 $$base, not release 1.1's $$(cat eco/base.md5)"; exit 1; fi
+	if [ "$$base" != "$(METAL_BASE_MD5)" ]; then \
+	  echo "metal: $(BASE_OUT)/6_final.def has md5 $$base, not METAL_BASE_MD5 = $(METAL_BASE_MD5)"; exit 1; fi
 	$(call run_logged,env $(STAGE_ENV) FLOW_OUT=$(ECO_OUT) REPORTS_DIR=$(ECO_OUT)/reports FLOW_STAGE=7_metal \
-	  FLOW_INPUT=$(BASE_OUT)/6_final.odb FLOW_CLOCK_TREE=1 METAL_PATCH=$(METAL_PATCH) \
+	  FLOW_INPUT=$(BASE_OUT)/6_final.odb FLOW_CLOCK_TREE=1 METAL_CHANGE=$(METAL_CHANGE) \
 	  FLOW_SCRIPTS="flow/$(BLOCK)/metal.tcl" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(ECO_OUT)/logs/7_metal.log)
 	@grep "^metal:" $(ECO_OUT)/logs/7_metal.log
 
-$(ECO_OUT)/7_metal.def $(ECO_OUT)/7_metal.gds $(ECO_OUT)/7_metal.v $(ECO_OUT)/7_metal.spef: $(ECO_OUT)/7_metal.odb ;
+$(ECO_OUT)/7_metal.def $(ECO_OUT)/7_metal.gds $(ECO_OUT)/7_metal.v: $(ECO_OUT)/7_metal.odb ;
 
-$(ECO_OUT)/timing/pins.tsv: $(ECO_OUT)/7_metal.odb flow/$(BLOCK)/metal_timing.tcl FORCE
+# Parasitics of the metal layout by sign-off's extractor and rules, as for
+# the hand-off SPEF
+$(ECO_BUILD)/stamps/metal-spef: $(ECO_OUT)/7_metal.odb FORCE
+	$(call stamp,$(ECO_OUT)/7_metal.def flow/views/load.tcl flow/views/extract.tcl $(SETUP)/setup.tcl \
+	  $(SETUP)/stamp,$(EXTRACT_VERSION))
+
+METAL_EXTRACT_ENV = VIEW_SETUP=$(SETUP)/setup.tcl VIEW_THREADS=$(THREADS) VIEW_DEF=$(ECO_OUT)/7_metal.def VIEW_CORNER=SS
+
+$(ECO_OUT)/7_metal.spef: $(ECO_BUILD)/stamps/metal-spef
+	$(call run_logged,env $(METAL_EXTRACT_ENV) VIEW_SPEF=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/views/extract.tcl,$(ECO_OUT)/logs/7_metal_extract.log)
+
+# One session for each mode and corner. Every session writes its endpoints
+# before it judges the reserves, so that a correlation can still be run on
+# a layout under them.
+$(ECO_OUT)/timing/pins.tsv: $(ECO_OUT)/7_metal.odb $(ECO_OUT)/7_metal.spef flow/$(BLOCK)/metal_timing.tcl FORCE
 	@mkdir -p $(@D)
+	@rm -f $(@D)/*.endpoints.tsv $(@D)/endpoints.tsv
 	@status=0; \
 	for mode in $(METAL_MODES); do for corner in $(METAL_CORNERS); do \
 	  env METAL_SETUP=$(SETUP)/setup.tcl METAL_THREADS=$(THREADS) METAL_MODE=$$mode METAL_CORNER=$$corner \
-	    METAL_SETUP_RESERVE=$(METAL_SETUP_RESERVE) METAL_HOLD_RESERVE=$(METAL_HOLD_RESERVE) \
-	    METAL_LAYOUT=$(ECO_OUT)/7_metal.odb METAL_SPEF=$(ECO_OUT)/7_metal.spef METAL_PATCH=$(METAL_PATCH) \
-	    METAL_RESULTS=$(@D)/$$mode.$$corner.tsv \
+	    METAL_SDC=constraints/$(BLOCK).$$mode.sdc METAL_SETUP_RESERVE=$(METAL_SETUP_RESERVE) \
+	    METAL_HOLD_RESERVE=$(METAL_HOLD_RESERVE) METAL_LAYOUT=$(ECO_OUT)/7_metal.odb METAL_SPEF=$(ECO_OUT)/7_metal.spef \
+	    METAL_CHANGE=$(METAL_CHANGE) METAL_RESULTS=$(@D)/$$mode.$$corner.tsv \
+	    METAL_ENDPOINTS=$(@D)/$$mode.$$corner.endpoints.tsv \
 	    laypnr -threads $(THREADS) -exit flow/$(BLOCK)/metal_timing.tcl > $(@D)/$$mode.$$corner.log 2>&1 \
 	    || { tail -3 $(@D)/$$mode.$$corner.log; status=1; }; \
 	  grep "^metal timing:" $(@D)/$$mode.$$corner.log; \
 	done; done; \
+	endpoints="$(foreach m,$(METAL_MODES),$(foreach c,$(METAL_CORNERS),$(@D)/$(m).$(c).endpoints.tsv))"; \
+	if ls $$endpoints > /dev/null; then \
+	  { head -1 $(@D)/func.SS.endpoints.tsv; for f in $$endpoints; do tail -n +2 $$f; done; } > $(@D)/endpoints.tsv; \
+	else status=1; fi; \
 	[ $$status -eq 0 ] || exit 1; \
 	{ head -1 $(@D)/func.SS.tsv; for f in $(foreach m,$(METAL_MODES),$(foreach c,$(METAL_CORNERS),$(@D)/$(m).$(c).tsv)); do \
 	  tail -n +2 $$f; done; } > $@
