@@ -43,21 +43,25 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench bench-eco benches ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
+        bench bench-eco ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
-# Metal ECO of release 1.2: sources, layout and configuration (rules at the
-# end of this file and in tools/flow.mk)
-ECO_NAME     := pair_done
+# Metal-only ECO on a routed base (rules at the end of this file and in
+# tools/flow.mk). The change comes from the command line: the base DEF's
+# digest, the change file, the source patch, the ECO's sign-off
+# configuration, and the sign-off run that the correlation of the stage's
+# timing and the boundary report read.
 ECO_BUILD    := $(BUILD)/eco
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_SYNTH    := $(ECO_BUILD)/synth
 ECO_OUT      := $(ECO_BUILD)/$(BLOCK)
-ECO_CONFIG   := signoff/$(BLOCK)_eco.toml
-ECO_PATCH    := eco/$(ECO_NAME).patch
-METAL_PATCH  := eco/$(ECO_NAME).eco
-BASE_OUT     := $(BUILD)/$(BLOCK)
+BASE_OUT     ?= $(BUILD)/$(BLOCK)
+METAL_BASE_MD5    ?=
+METAL_CHANGE      ?=
+ECO_PATCH         ?=
+ECO_CONFIG        ?=
+METAL_SIGNOFF_DIR ?=
 ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SOURCES  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) tb/README.rst doc/specification.rst \
                 doc/interface.rst $(DESIGN)
@@ -65,6 +69,29 @@ METAL_SETUP_RESERVE ?= 7
 METAL_HOLD_RESERVE  ?= 3
 METAL_MODES   := func shift
 METAL_CORNERS := SS FF
+
+# A target of the metal ECO stops here, before anything runs, when a
+# variable that it needs is not given or names no file.
+METAL_NEEDS_eco-src         := ECO_PATCH
+METAL_NEEDS_eco-synth       := ECO_PATCH
+METAL_NEEDS_bench-eco       := ECO_PATCH ECO_CONFIG
+METAL_NEEDS_metal           := METAL_BASE_MD5 METAL_CHANGE
+METAL_NEEDS_metal-timing    := METAL_BASE_MD5 METAL_CHANGE
+METAL_NEEDS_metal-correlate := METAL_SIGNOFF_DIR
+METAL_NEEDS_views-eco       := METAL_BASE_MD5 METAL_CHANGE ECO_CONFIG
+METAL_NEEDS_checks-eco      := METAL_BASE_MD5 METAL_CHANGE ECO_PATCH ECO_CONFIG
+METAL_NEEDS_signoff-eco     := METAL_BASE_MD5 METAL_CHANGE ECO_PATCH ECO_CONFIG
+METAL_NEEDS_boundary-eco    := METAL_SIGNOFF_DIR
+METAL_WANTED := $(sort $(foreach goal,$(MAKECMDGOALS),$(METAL_NEEDS_$(goal))))
+METAL_UNSET  := $(strip $(foreach name,$(METAL_WANTED),$(if $($(name)),,$(name))))
+METAL_ABSENT := $(strip $(foreach name,$(filter METAL_CHANGE ECO_PATCH ECO_CONFIG METAL_SIGNOFF_DIR,$(METAL_WANTED)), \
+                  $(if $($(name)),$(if $(wildcard $($(name))),,$(name)=$($(name))))))
+ifneq ($(METAL_UNSET),)
+$(error $(METAL_UNSET) not given; the metal ECO takes them on the command line (flow/README.rst, section 6))
+endif
+ifneq ($(METAL_ABSENT),)
+$(error no such file or folder: $(METAL_ABSENT))
+endif
 
 include tools/flow.mk
 include tools/views.mk
@@ -198,13 +225,9 @@ check-floorplan: $(OUT)/3_place.def
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-# The patched bench on the patched RTL of the metal ECO
+# The patched bench on the patched RTL of a metal ECO
 bench-eco: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants
-
-# Both benches side by side, each with its own threads
-benches:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target bench bench-eco
 
 # The project's own checks of the routed layout, each run even when an
 # earlier one fails. stage-margins reads the sign-off report, so it comes
@@ -246,25 +269,22 @@ checks: $(OUT)/$(LAYOUT).def
 	[ $$failed -eq 0 ]
 
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
-# The base layout of release 1.1 is signed off first, then the metal ECO of
-# release 1.2 with its own configuration.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-stage-margins || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # ============================================================================
-# Metal ECO (release 1.2)
+# Metal-only ECO
 # ============================================================================
-# The released rtl/, tb/, model/ and doc/ stay those of release 1.1. The
-# change's sources are a copy with eco/pair_done.patch applied, and its
-# layout is release 1.1's routed database with eco/pair_done.eco applied
-# in metal alone. The base DEF must be the release's own.
-.PHONY: eco-src eco-synth metal metal-timing signoff-eco checks-eco views-eco
+# The frozen sources stay as they are. The change's sources are a copy with
+# ECO_PATCH applied, and its layout is the routed base in BASE_OUT with
+# METAL_CHANGE applied in metal alone, once the base DEF's digest is shown
+# to be METAL_BASE_MD5. flow/README.rst gives the values of release 1.2.
+.PHONY: eco-src eco-synth metal metal-timing metal-correlate signoff-eco checks-eco views-eco
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -276,7 +296,7 @@ $(ECO_BUILD)/stamps/src: FORCE
 $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	patch -p1 -s --forward -d $(ECO_SRC) < $(ECO_PATCH)
 	mv $(ECO_SRC)/$(DESIGN) $(ECO_SRC)/design.source.json
 	$(PYTHON) flow/eco_design.py $(ECO_SRC)/design.source.json --prefix $(ECO_SRC) --out $@
 
@@ -284,8 +304,13 @@ eco-synth: $(ECO_SYNTH)/1_synth.v
 
 metal: $(ECO_OUT)/7_metal.odb
 
-# Slack of every changed pin in both modes at SS and FF, before sign-off
+# Slack of every changed pin in both modes at SS and FF, before sign-off,
+# on sign-off's extraction; also every endpoint's setup (SS) and hold (FF)
 metal-timing: $(ECO_OUT)/timing/pins.tsv
+
+# The last metal-timing run's endpoints against a sign-off run's
+metal-correlate:
+	$(PYTHON) flow/metal_correlate.py --stage $(ECO_OUT)/timing/endpoints.tsv --signoff $(METAL_SIGNOFF_DIR)
 
 checks-eco: $(ECO_OUT)/7_metal.odb $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) LAYOUT=7_metal FLOORPLAN_OUT=$(BASE_OUT) \
@@ -314,7 +339,7 @@ boundary:
 	  --work $(OUT)/boundary --run "$(RUN)" --threads $(THREADS)
 
 boundary-eco:
-	$(PYTHON) flow/reports/boundary.py --signoff build/signoff/$(BLOCK)_eco --def $(ECO_OUT)/7_metal.def \
+	$(PYTHON) flow/reports/boundary.py --signoff $(METAL_SIGNOFF_DIR) --def $(ECO_OUT)/7_metal.def \
 	  --work $(ECO_OUT)/boundary --run "$(RUN)" --threads $(THREADS)
 
 # ============================================================================
@@ -322,7 +347,7 @@ boundary-eco:
 # ============================================================================
 # Every step runs even when an earlier one fails, so that one landing shows
 # all that is broken; the last line counts the steps.
-CI_STEPS := benches place equivalence early check-floorplan
+CI_STEPS := bench place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \

@@ -6,8 +6,8 @@
 #
 #   ECO_ENDPOINTS      endpoints under the targets, from a sign-off run
 #                      (flow/eco_endpoints.py); the stage repairs only when
-#                      it lists one, and stops on one of a mode other than
-#                      func, since it times the flow's (func) SDC alone
+#                      it lists one, and times and repairs modes func and
+#                      shift together, so it takes endpoints of either
 #   ECO_SETUP_TARGET   setup and hold slack in ps that the listed endpoints
 #   ECO_HOLD_TARGET    must reach; 0 is sign-off's own bar, since the SDC's
 #                      uncertainty holds the specification's margins
@@ -36,6 +36,9 @@ file mkdir $reports_dir
 # The flow reads the constraints with the tree flagged (FLOW_CLOCK_TREE).
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   error "[file tail [info script]]: the constraints were read without the clock tree flagged"
+}
+if {$::flow(shift_sdc) eq "" || ![file exists $::flow(shift_sdc)]} {
+  error "eco: no shift constraints (FLOW_SHIFT_SDC)"
 }
 
 # The hold repair with or without padding comes from the tool's hook,
@@ -92,9 +95,7 @@ if {!$probe} {
     if {[llength $fields] != 4 || [lindex $fields 0] ni {setup hold}} {
       error "eco: unparsed line in $endpoints_file: $line"
     }
-    # The stage times the flow's SDC, which is mode func's. An endpoint that
-    # sign-off lists from another mode would not be seen by the repair.
-    if {[lindex [split [lindex $fields 3] /] 0] ne "func"} {
+    if {[lindex [split [lindex $fields 3] /] 0] ni {func shift}} {
       error "eco: [lindex $fields 1] is listed from [lindex $fields 3], a mode that the stage does not time"
     }
     dict lappend listed [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 2]]
@@ -130,32 +131,43 @@ if {!$probe && [llength [dict get $listed setup]] == 0 && [llength [dict get $li
 }
 
 # ============================================================================
-# Parasitics
+# Modes and parasitics
 # ============================================================================
-# The sign-off run's own SPEF (SS and FF) is read for each corner when it
-# is newer than this database, so that the repair sees what sign-off saw.
-# Otherwise the routed design is extracted with the kit's rules.
+# Mode shift joins func with scenes of its own, so that both modes are
+# timed and repaired together.
+flow_read_shift_mode
+
+# The sign-off run's own SPEF (SS and FF) is read when it is newer than
+# this database, so that the repair sees what sign-off saw. A SPEF read for
+# a corner serves that scene alone, so each file is read for the scenes of
+# both modes at its corner. Otherwise the routed design is extracted with
+# the kit's rules.
 set spef_dir [eco_setting ECO_SPEF_DIR "build/signoff/$::flow(top)/parasitics"]
-set spef_read {}
-foreach {corner name} {slow SS fast FF} {
+set spef_scenes {SS {slow shift_slow} FF {fast shift_fast}}
+set spef_found 0
+dict for {name scenes} $spef_scenes {
   set spef [file join $spef_dir $name.spef]
   if {[file exists $spef] && [file mtime $spef] > [file mtime $::flow(input)]} {
-    read_spef -corner $corner $spef
-    lappend spef_read $corner $spef
+    incr spef_found
   }
 }
-if {[llength $spef_read] == 4} {
-  puts "eco: sign-off parasitics $spef_read"
+if {$spef_found == [dict size $spef_scenes]} {
+  dict for {name scenes} $spef_scenes {
+    foreach scene $scenes {
+      read_spef -corner $scene [file join $spef_dir $name.spef]
+    }
+  }
+  puts "eco: sign-off parasitics of $spef_dir, SS for [dict get $spef_scenes SS], FF for [dict get $spef_scenes FF]"
 } else {
   puts "eco: no current sign-off SPEF of both corners in $spef_dir, extracting with the kit's rules"
   extract_parasitics -ext_model_file $::setup(extraction_rules)
   write_spef $base.spef
   read_spef  $base.spef
 }
-report_worst_slack -max
-report_worst_slack -min
+flow_report_scenes "eco: before repair"
 
-# Worst slack of a pin over both corners, in ps; "" when it is untimed
+# Worst slack of a pin over the scenes of both modes, in ps; "" when it
+# is untimed
 proc pin_slack {name kind} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -300,9 +312,8 @@ if {!$probe} {
     [expr {$added - [dict size $attributed]}] elsewhere ($endpoints_out)"
 }
 
+flow_report_scenes "eco: after repair"
 if {$probe} {
-  report_worst_slack -max
-  report_worst_slack -min
   puts "eco: probe ends before legalization and routing"
   return
 }

@@ -1,12 +1,14 @@
 # ============================================================================
 # metal.tcl : metal-only connection change on the routed database
 # ============================================================================
-# Sourced on a copy of 6_final.odb. Later blocks copy this file and give it
-# their own change file (METAL_PATCH, format in eco/pair_done.eco).
+# Sourced on a copy of 6_final.odb, with the change file in METAL_CHANGE
+# (format in flow/README.rst). Later blocks copy this file.
 #
 # Only pins move between nets: no cell is added, moved, resized or removed,
 # and taps and fill stay. The wires of every net that gains or loses a pin
-# are removed and routed again; all other wires stay as they are.
+# are removed and routed again; all other wires stay as they are. A change
+# file without a change calls no router and leaves the base layout as it
+# is, for timing the base as this stage times a change.
 #
 # Each run writes reports/STAGE_changes.tsv (instance, pin, old net, new
 # net, function) and reports/STAGE_spares.tsv (spares used and left by
@@ -21,15 +23,15 @@ set base [file join $::flow(out) $::flow(stage)]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   error "[file tail [info script]]: the constraints were read without the clock tree flagged"
 }
-if {![info exists ::env(METAL_PATCH)] || ![file exists $::env(METAL_PATCH)]} {
-  error "metal: no change file (METAL_PATCH)"
+if {![info exists ::env(METAL_CHANGE)] || ![file exists $::env(METAL_CHANGE)]} {
+  error "metal: no change file (METAL_CHANGE)"
 }
 
 # ============================================================================
 # Change file
 # ============================================================================
 set changes {}
-set stream [open $::env(METAL_PATCH)]
+set stream [open $::env(METAL_CHANGE)]
 set line_number 0
 while {[gets $stream line] >= 0} {
   incr line_number
@@ -37,14 +39,11 @@ while {[gets $stream line] >= 0} {
     continue
   }
   if {![regexp {^(\S+)\s+(\S+)\s+(pin|net|new):(\S+)\s+(.*)$} $line -> inst_name pin_name kind ref function]} {
-    error "metal: unparsed line $line_number of $::env(METAL_PATCH): $line"
+    error "metal: unparsed line $line_number of $::env(METAL_CHANGE): $line"
   }
   lappend changes [list $inst_name $pin_name $kind $ref [string trim $function] $line_number]
 }
 close $stream
-if {[llength $changes] == 0} {
-  error "metal: $::env(METAL_PATCH) holds no change"
-}
 
 # Cells as they stand, so that the stage can show that none changed
 proc cell_snapshot {block} {
@@ -134,7 +133,9 @@ dict for {name unused} $new_nets {
 # ============================================================================
 # Reconnect
 # ============================================================================
-global_route -start_incremental
+if {[llength $changes] > 0} {
+  global_route -start_incremental
+}
 
 # Spares and their tie nets are dont_touch, so that repair leaves them
 # alone. The mark is lifted for the change and set again after it.
@@ -185,14 +186,18 @@ dict for {name unused} $touched {
 puts "metal: [llength $resolved] pin changes, [dict size $new_nets] new nets, [llength $rerouted] nets\
   rerouted alone, [dict size $touched] nets touched ($wires_removed had wires)"
 
-global_route -end_incremental
+if {[llength $changes] > 0} {
+  global_route -end_incremental
 
-lassign [split $::setup(layers,signal) -] bottom_layer top_layer
-detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
-  -output_drc           [file join $reports_dir $::flow(stage)_drc.rpt] \
-  -verbose              1
+  lassign [split $::setup(layers,signal) -] bottom_layer top_layer
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           [file join $reports_dir $::flow(stage)_drc.rpt] \
+    -verbose              1
+} else {
+  puts "metal: $::env(METAL_CHANGE) holds no change; the router is not called"
+}
 
 # ============================================================================
 # Cells unchanged
@@ -284,8 +289,5 @@ puts [exec $python $merge \
   --gds  {*}$::setup(gds) \
   --allow-empty {fakeram*} 2>@1]
 
-extract_parasitics -ext_model_file $::setup(extraction_rules)
-write_spef $base.spef
-read_spef  $base.spef
-report_worst_slack -max
-report_worst_slack -min
+# The parasitics come from sign-off's extractor, outside this tool, for the
+# stage's timing (metal_timing.tcl).

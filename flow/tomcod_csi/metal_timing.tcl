@@ -1,11 +1,11 @@
 # ============================================================================
-# metal_timing.tcl : slack of the metal change's pins, one mode and corner
+# metal_timing.tcl : slack of the metal change, one mode and corner
 # ============================================================================
-# Run once for each mode and corner on the metal stage's database and its
-# own extraction, before sign-off. Setup is judged at SS and hold at FF,
-# each against sign-off's bar plus the stage's reserve, at every changed
-# pin and over the whole design, since rerouted wires also couple into the
-# paths beside them.
+# Run once for each mode and corner on the metal stage's database, with the
+# parasitics of sign-off's extractor (flow/views/extract.tcl). Setup is
+# judged at SS and hold at FF, each against sign-off's bar plus the stage's
+# reserve, at every changed pin and over the whole design, since rerouted
+# wires also couple into the paths beside them.
 source $::env(METAL_SETUP)
 set_thread_count $::env(METAL_THREADS)
 set mode   $::env(METAL_MODE)
@@ -26,17 +26,38 @@ read_spef $::env(METAL_SPEF)
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc constraints/tomcod_csi.$mode.sdc
+read_sdc $::env(METAL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(METAL_SPEF)
 set_operating_conditions -analysis_type on_chip_variation
 set_cmd_units -time ps
+
+# ============================================================================
+# Every endpoint
+# ============================================================================
+# Worst slack of each endpoint in the check that this corner judges, in the
+# form of sign-off's per-endpoint tables, for flow/metal_correlate.py.
+set check [dict get {SS setup FF hold} $corner]
+set worst [dict create]
+foreach path_end [find_timing_paths -path_delay [dict get {setup max hold min} $check] \
+                    -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set name  [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+    dict set worst $name $slack
+  }
+}
+set out [open $::env(METAL_ENDPOINTS) w]
+puts $out "mode\tcheck\tendpoint\tslack_ps"
+foreach name [lsort [dict keys $worst]] {
+  puts $out [format "%s\t%s\t%s\t%.3f" $mode $check $name [dict get $worst $name]]
+}
+close $out
 
 # ============================================================================
 # Changed pins
 # ============================================================================
 set pins {}
-set stream [open $::env(METAL_PATCH)]
+set stream [open $::env(METAL_CHANGE)]
 while {[gets $stream line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
@@ -104,7 +125,7 @@ foreach name [lsort -unique $pins] {
 }
 
 puts "metal timing: $mode $corner: $timed of [llength [lsort -unique $pins]] pins timed,\
-  design worst setup $worst_setup ps and hold $worst_hold ps"
+  [dict size $worst] endpoints of $check, design worst setup $worst_setup ps and hold $worst_hold ps"
 if {[llength $failures] > 0} {
   error "metal timing: $mode $corner under the stage's reserve: [join $failures {; }]"
 }
