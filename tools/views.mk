@@ -42,7 +42,7 @@ $(STAMPS)/views-abstract: $(OUT)/$(LAYOUT).def FORCE
 	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEW_SCRIPTS) flow/views/abstract.tcl $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
 
 $(STAMPS)/views-model-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).%.spef FORCE
-	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).$*.spef $(SDC) $(VIEW_SCRIPTS) flow/views/model.tcl \
+	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).$*.spef $(SDC) $(VIEW_SCRIPTS) flow/views/model.tcl tools/view_timing.tcl \
 	  flow/views/view_sdc.py $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $*)
 
 $(STAMPS)/views-sdc-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).SS.spef FORCE
@@ -83,7 +83,7 @@ $(VIEWS)/$(BLOCK).$(VIEW_MODEL_MODE).%.lib: $(STAMPS)/views-model-%
 	  --out $(OUT)/view_constraints/$*,$(LOGS)/views_model_sdc_$*.log)
 	$(call run_logged,env $(VIEW_ENV) VIEW_CORNER=$* VIEW_MODE=$(VIEW_MODEL_MODE) VIEW_SPEF=$(VIEWS)/$(BLOCK).$*.spef \
 	  VIEW_SDC=$(OUT)/view_constraints/$*/$(BLOCK).$(VIEW_MODEL_MODE).sdc VIEW_LIB=$@ \
-	  laypnr -threads $(THREADS) -exit flow/views/model.tcl,$(LOGS)/views_model_$*.log)
+	  VIEW_SCRIPT=flow/views/model.tcl laypnr -threads $(THREADS) -exit tools/view_timing.tcl,$(LOGS)/views_model_$*.log)
 
 # Constraints of each mode as the slow corner reads them, drivers and all
 $(VIEWS)/$(BLOCK).%.sdc: $(STAMPS)/views-sdc-%
@@ -102,13 +102,13 @@ $(VIEW_CORRELATION)/ports.sdc: $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).$(VIEW_MODE
 	  --sdc $(VIEWS)/$(BLOCK).$(VIEW_MODEL_MODE).sdc --out $(@D),$(LOGS)/views_correlate.log)
 
 $(VIEW_CORRELATION)/flat_%.txt: $(VIEW_CORRELATION)/ports.sdc $(VIEWS)/$(BLOCK).%.spef flow/views/correlate.tcl \
-                                $(VIEW_SCRIPTS)
+                                tools/view_timing.tcl $(VIEW_SCRIPTS)
 	$(call run_logged,env $(VIEW_ENV) VIEW_SIDE=flat VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(BLOCK).$*.spef \
 	  VIEW_PORTS_SDC=$< VIEW_RESULTS=$@ \
-	  laypnr -threads $(THREADS) -exit flow/views/correlate.tcl,$(LOGS)/views_flat_$*.log)
+	  VIEW_SCRIPT=flow/views/correlate.tcl laypnr -threads $(THREADS) -exit tools/view_timing.tcl,$(LOGS)/views_flat_$*.log)
 
 $(VIEW_CORRELATION)/model_%.txt: $(VIEW_CORRELATION)/ports.sdc $(VIEWS)/$(BLOCK).$(VIEW_MODEL_MODE).%.lib \
-                                 flow/views/correlate.tcl
+                                 flow/views/correlate.tcl tools/view_timing.tcl
 	$(call run_logged,env VIEW_SIDE=model VIEW_THREADS=$(THREADS) \
 	  VIEW_LIB=$(VIEWS)/$(BLOCK).$(VIEW_MODEL_MODE).$*.lib VIEW_WRAPPER=$(@D)/top.v VIEW_PORTS_SDC=$< VIEW_RESULTS=$@ \
-	  laypnr -threads $(THREADS) -exit flow/views/correlate.tcl,$(LOGS)/views_model_check_$*.log)
+	  VIEW_SCRIPT=flow/views/correlate.tcl laypnr -threads $(THREADS) -exit tools/view_timing.tcl,$(LOGS)/views_model_check_$*.log)
