@@ -139,3 +139,110 @@ The layer RC check of the same run passed: mean path-delay error +1.37%
 (3% allowed), most optimistic path 8.4 ps (25 ps allowed), most
 pessimistic 46.8 ps, on the 2,000 worst endpoints with the set-up's values
 (release 1.0: +1.63%, 13.5 ps, 46.5 ps).
+
+5 Release 2.0
+=============
+
+Release 2.0 repairs hold in func and shift at the clock tree and global
+route stages. Run release 2.0 gave the drifts in the following table,
+against sign-off's +55.0 ps setup (func, SS) and +12.5 ps worst hold (func
+and shift, FF).
+
+=========  ======  ======  ======  ======  ======  ======
+Stage      Setup   Setup   Setup   Hold    Hold    Hold
+           slack   drift   margin  slack   drift   margin
+=========  ======  ======  ======  ======  ======  ======
+Place      +80.7   +25.6   55      n/a     n/a     0
+CTS        +32.1   -23.0   25      +15.0   +2.5    15
+GRT        +53.3   -1.7    40      +15.0   +2.5    15
+DRT        +47.5   -7.5    0       +14.3   +1.8    15
+=========  ======  ======  ======  ======  ======  ======
+
+With shift timed at the hold-repair stages the hold drift fell from 13.2 to
+2.5 ps, so the 15 ps margins now hold a reserve of 12.5 ps, as they did
+before the spare cells. The tree stage's setup drift of -23.0 ps is inside
+its 25 ps margin.
+
+The layer RC check of the same run passed: mean path-delay error +1.18%
+(3% allowed), most optimistic path 19.3 ps (25 ps allowed), most
+pessimistic 42.8 ps, on the 2,000 worst endpoints with the set-up's values.
+
+6 Metal Stage
+=============
+
+The metal stage times its layout before sign-off, against sign-off's bar
+plus a reserve of 7 ps for setup and 3 ps for hold. In release 1.2 the
+stage extracted with the layout tool's own engine, which is not sign-off's,
+and it read hold 4.1 ps optimistic on a changed pin (``read_data[8]`` at
+func FF, +43.4 against +39.3 ps). The stage now
+extracts its layout with sign-off's extractor and rules, as
+``flow/views/extract.tcl`` does for the hand-off SPEF, and times on that.
+On release 1.2's layout this SPEF equals the one of the ECO's sign-off run
+but for its date line.
+
+``metal_correlate.py`` compares every endpoint's slack in the stage (setup
+at SS, hold at FF, in func and shift) with the same endpoint's slack in a
+sign-off run of the layout. The errors on release 1.2's layout, against
+a sign-off run of that layout (DEF 8b70dadd, worst slacks those of run
+"release 1.2"), are given in the following table, for the pins of
+registers and macros; a positive error is optimistic.
+
+=======================  ======  =========  ===========  ===========  ===============
+Extraction               Check   Endpoints  Mean error   Largest      Most optimistic
+=======================  ======  =========  ===========  ===========  ===============
+Layout tool's own        Setup   67,420     -1.79 ps     24.5 ps      +12.5 ps
+                         Hold    67,416     +0.75 ps     15.0 ps      +6.1 ps
+Sign-off's               Setup   67,420     -0.14 ps     13.9 ps      +1.14 ps
+                         Hold    67,416     -0.28 ps     16.3 ps      +0.79 ps
+=======================  ======  =========  ===========  ===========  ===============
+
+The first rows are the stage of release 1.2 ("metal corr 1.2 own"), the
+second its timing on sign-off's extraction ("metal corr 1.2"). With
+sign-off's extraction every large error is pessimistic and comes from the
+timers themselves. At the largest hold error
+(``u_projection.g_point[0].u_gram.product_imag_q[0][3]``, func FF) the
+layout tool's timer takes a faster path through an AOI322 gate than
+sign-off's timer (+74.7 against +91.0 ps), while an OpenROAD session on
+the same DEF, SPEF and constraints gives sign-off's +91.0 ps. Ports as
+endpoints are counted apart, since each timer picks the reference register
+of the port budgets by itself: on release 1.2's layout their setup read
+28.6 ps and their hold 16.1 ps pessimistic on average, and no port read
+more than 0.06 ps optimistic. The new paths of release 1.2 compare as in the
+following table, in ps.
+
+===================================  ==============  ==============  ========
+Endpoint                             Stage, own      Stage, sign-    Sign-off
+                                     extraction      off's
+                                                     extraction
+===================================  ==============  ==============  ========
+Pair toggle D, setup func SS         +63.7           +64.0           +64.5
+Pair toggle D, hold func FF          +81.0           +78.7           +78.7
+read_data[8] D, hold func FF         +43.4           +39.3           +39.3
+read_data[8] D, hold shift FF        +30.2           +30.4           +30.4
+w_data[11] D, hold shift FF          +22.3           +22.2           +22.6
+===================================  ==============  ==============  ========
+
+On release 1.1's base, with an empty change file (run "metal base 1.1",
+against a sign-off run of release 1.1's layout, DEF 5ea01be5), the errors
+were the same within 0.02 ps: setup -0.14 ps on average and +1.15 ps at
+most optimistic, hold -0.28 ps and +0.79 ps.
+
+On release 2.0's layout the stage ran with the change file without a
+change (``tests/cases/metal_none.eco``) and ``make metal-correlate``
+compared it with the candidate's sign-off run of the same DEF (1934c195,
+run "metal corr 2.0"). The errors over the pins of registers and macros
+are given in the following table, both modes together; a positive error
+is optimistic.
+
+======  =========  ===========  ===========  ==================================
+Check   Endpoints  Mean error   Largest      Most optimistic
+======  =========  ===========  ===========  ==================================
+Setup   67,468     -0.15 ps     21.7 ps      +1.20 ps (``u_regs.read_data[0]``)
+Hold    67,464     -0.28 ps     16.0 ps      +1.02 ps (``u_cov_b.u_macro``
+                                             address input)
+======  =========  ===========  ===========  ==================================
+
+The ports read 30.1 ps (setup) and 16.9 ps (hold) pessimistic on average,
+and at most 0.82 ps optimistic. The stage keeps sign-off's extraction, and
+its reserves of 7 ps (setup) and 3 ps (hold) stand above the most
+optimistic errors measured on release 2.0's layout (1.20 and 1.02 ps).

@@ -14,11 +14,11 @@ macros. Its signals are routed on M2 to M7 and its supply on M8 and M9. The
 ports and registers are given in the interface document, and the function,
 schedule and resets in the specification.
 
-Every measured figure in these notes comes from run release 1.1 (clean
-checkout of commit e4f7eb3), the whole sign-off run and the project's own
-checks of ``make signoff`` on that checkout, except the boundary slacks of
-section 4, which are those of release 1.0 (commit 951261f) and were not
-measured again. Each figure stands in one table of these
+Every measured figure in these notes comes from run release 2.0, the whole
+sign-off run and the project's own checks of ``make signoff`` on a clean
+checkout of the candidate (``runs/release_2_0.rst``), and the boundary
+slacks of section 4 from ``make boundary`` on the same layout, unless a
+section names another run. Each figure stands in one table of these
 notes, so that a later run replaces it there. The SRAM macros have a typical
 timing view only, which the constraints derate by 10%, and their power is
 the requirements' estimate. Every figure that passes through a macro (a path
@@ -49,54 +49,65 @@ the two domains is synchronous and timed on that basis, so ``reg_clk`` must
 keep its phase to ``core_clk`` at the pins. A ``reg_clk`` that starts one
 core cycle late breaks every crossing path, and any skew between the two
 pins adds to the crossing skew of section 2.2. Inside the block the
-``reg_clk`` tree is delayed by buffers at its port to the mean arrival of
-the ``core_clk`` tree.
+``reg_clk`` tree is delayed by buffers at its port so that both trees
+arrive together at the registers of the crossings (section 2.2).
 
 In scan shift both ports carry the tester's shift clock (section 6).
 
 2.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals of run release 1.1 (clean checkout of commit e4f7eb3) at
-each corner are given in the following table, in ps. The rows marked own come
-from the project's clock-tree check on the routed layout, which reads the
-late arrival at every register and macro clock pin with the derates of the
-constraints. Insertion delay is the latest arrival, skew is the latest less
-the earliest, and the crossing skew is the worst launch arrival less capture
-arrival over every register path between the two clocks (negative where the
-capture clock is later). The rows marked sign-off come from the sign-off
-command's clocks check, where the mean is taken over the register clock pins
-and the port register skew over the registers on port paths.
+The clock arrivals of run release 2.0 at each corner are given in the
+following table, in ps. The rows marked own come from the project's
+clock-tree check on the routed layout, which reads the late arrival at every
+register and macro clock pin with the derates of the constraints. Insertion
+delay is the latest arrival, skew is the latest less the earliest, and the
+crossing skew is the worst launch arrival less capture arrival over every
+register path between the two clocks (negative where the capture clock is
+later). The rows marked sign-off come from the sign-off command's clocks
+check, where the mean is taken over the register clock pins and the port
+register skew over the registers on port paths.
 
 ===========================================  =========  =========  =========  =====
 Figure                                       SS         TT         FF         Limit
 ===========================================  =========  =========  =========  =====
-core_clk insertion delay, own                294.8 (a)  219.1      178.3      350
-core_clk skew, own                           27.1       19.3       18.9       80
-core_clk mean arrival, own                   277.5      208.9      170.1
-reg_clk insertion delay, own                 304.6      227.6      183.5      420
-reg_clk skew, own                            6.1        4.8        4.6        80
-reg_clk mean arrival, own                    303.5      226.4      182.2
-Crossing skew, own                           -35.8      -27.8      -23.6      80
-core_clk mean arrival, sign-off              265.4      202.3      167.0
-reg_clk mean arrival, sign-off               292.6      218.7      176.9
-core_clk port register skew, sign-off        9.0        6.1        9.3        45.5
-reg_clk port register skew, sign-off         4.5        2.4        2.1        90.9
-Clock skew figure, sign-off                  63.2                             80
-Clock pin slew, sign-off                                29.6                  60
+core_clk insertion delay, own                339.2 (a)  252.5      203.1      350
+core_clk skew, own                           42.4       29.0       21.7       80
+core_clk mean arrival, own                   313.7      234.8      190.5
+reg_clk insertion delay, own                 311.6      233.8      189.5      420
+reg_clk skew, own                            4.1        5.4        6.5        80
+reg_clk mean arrival, own                    310.0      232.4      188.1
+Crossing skew, own                           18.2       12.1       12.0       20
+core_clk mean arrival, sign-off              300.5      228.2      187.8
+reg_clk mean arrival, sign-off               300.7      225.2      182.7
+core_clk port register skew, sign-off        14.1       9.4        5.8        45.5
+reg_clk port register skew, sign-off         6.5        2.8        1.2        90.9
+Clock skew figure, sign-off                  41.7                             80
+Clock pin slew, sign-off                                34.9                  60
 ===========================================  =========  =========  =========  =====
 
-(a) The latest pin at SS is the clock pin of covariance store A's macro
-``u_cov_a.u_macro``, so this figure is an estimate.
+(a) The latest pin at SS is the clock pin of bank B0's macro
+``u_bank_b0.u_macro``, so this figure is an estimate.
 
-The sign-off clock skew figure is the spread of the ``scan_clk`` register
-clock arrivals in shift at SS, where ``scan_clk`` drives both trees. It
-rose from 44.8 ps in release 1.0, and the crossing skew from 18.6 ps,
-because the reg_clk tree now arrives after the core_clk tree: rebuilt with
-the 189 spare flops among its sinks, the core_clk tree's mean arrival at
-the tree stage fell from 301.9 to 289.9 ps, while the reg_clk port delay
-kept its seven buffers and arrived at 301.6 ps. The 189 spare flops are
-sinks of ``core_clk`` and count in its skew.
+``reg_clk``'s root delay is set at the clock tree stage from the 116
+register paths between the two clocks. The stage takes the delay that
+centres their launch less capture arrivals, with ``reg_clk``'s arrivals
+taken 8.1 ps later than estimated, the drift that the crossing registers
+showed from that stage to the routed layout in the first release 2.0
+trial. It inserts whole buffers at the root and then sizes each of them
+(BUFx4 to BUFx16f) where the worst crossing skew falls. In release 2.0 the
+delay is eight buffers (185.8 ps), and the two clocks' sign-off mean
+arrivals differ by 0.2 ps at SS. The worst crossing is the core reset
+synchronizer's output register, which stands at the core's centre, to the
+register file. In releases 1.1 and 1.2 the delay was seven buffers matched
+to the means of all registers, with a crossing skew of 35.8 ps
+(``runs/base_2_0.rst``).
+
+The core_clk tree of release 2.0 has five levels of branching above its
+leaves, one more than release 1.1's, and its mean arrival at the tree
+stage was 322.5 ps against 289.9 ps, so its insertion delay rose from
+294.8 to 339.2 ps, still within the 350 ps limit. The tree builder chose
+the level, and the flow does not bound it.
 
 3 Resets
 ========
@@ -124,6 +135,19 @@ reg_rst_n   reg_clk   4 reg_clk cycles         Returns every register to its res
                                                it was, and no command or event is
                                                created.
 ==========  ========  =======================  ===================================  =================================
+
+Both stages of the core reset synchronizer stand together at the core's
+centre (142.1, 85.6 um), east of the bank column, so that the reset tree
+and the report port's gate start near their loads. Its output register
+drives the reset tree and, through a kept buffer of its own
+(``u_report_reset.u_cell``), the gate of ``rpt_valid`` and the report
+buffer's pop, so ``rpt_valid`` is low from the core edge at which the
+synchronized reset asserts. The wire from ``core_rst_n`` to the first stage
+is asynchronous and bounded at 909 ps like the other reset pin (648.2 ps
+of slack at SS). The report port's output setup slack in mode func at SS is
+151.2 ps on the path from that register through the branch (run release
+2.0). The register reset synchronizer stands beside its pin at the
+south-west corner.
 
 An access that starts in the first cycle after a reset input rises waits
 with its valid high and is accepted once the synchronizer has released the
@@ -154,8 +178,8 @@ Resets             both              909 ps from the
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following table, in ps, on the layout of release 1.2 from its candidate run
-(``make boundary-eco``, ``flow/reports/boundary.py``). They were found by
+following table, in ps, on release 2.0's layout from its candidate run
+(``make boundary``, ``flow/reports/boundary.py``). They were found by
 timing the paths from each interface's input ports and to its output ports
 with the sign-off run's parasitics and Liberty and the constraints of each
 mode. Setup is at SS, hold the worse of SS and FF.
@@ -163,27 +187,59 @@ mode. Setup is at SS, hold the worse of SS and FF.
 =============  =====  ===========  ==========  ============  ===========
 Interface      Mode   Input setup  Input hold  Output setup  Output hold
 =============  =====  ===========  ==========  ============  ===========
-Channel input  func   101.0        16.3        108.6         113.1
-Report         func   64.5         26.2        200.2         64.4
-AXI4-Lite      func   535.5        15.1        692.0         62.2
-irq            func                            784.7         89.1
-Test ports     func   232.7        19.3        154.1         67.9
-core_rst_n     both   848.9
-reg_rst_n      both   836.6
-Channel input  shift  6,550.5      16.4        6,651.0       113.0
-Report         shift  6,514.0      26.2        6,742.7       64.4
-AXI4-Lite      shift  6,469.4      3.8         6,582.1       73.4
-irq            shift                           6,674.8       100.4
-Test ports     shift  6,682.3      19.4        6,696.5       67.9
+Channel input  func   100.1        22.7        115.9         105.9
+Report         func   109.1        36.5        151.2         63.4
+AXI4-Lite      func   547.3        16.0        672.9         61.7
+irq            func                            667.8         80.6
+Test ports     func   231.2        14.7        182.8         58.6
+core_rst_n     both   648.2
+reg_rst_n      both   837.4
+Channel input  shift  6,551.1      22.8        6,656.9       105.8
+Report         shift  6,560.1      36.6        6,692.2       63.3
+AXI4-Lite      shift  6,451.2      19.0        6,593.1       58.7
+irq            shift                           6,588.0       77.6
+Test ports     shift  6,682.2      14.8        6,723.8       58.5
 =============  =====  ===========  ==========  ============  ===========
 
-Against release 1.1's layout, timed the same way, the report input's setup
-fell from 115.3 to 64.5 ps, since ``rpt_ready`` now also reaches the pair
-toggle beside the register file (``runs/metal_eco.rst``), and the AXI4-Lite
-input hold in shift rose from 1.8 to 3.8 ps (13.0 to 15.1 ps in func) with
-the spare buffers of nine register-file inputs. The AXI4-Lite output setup
-fell from 703.4 to 692.0 ps in func and from 6,593.5 to 6,582.1 ps in
-shift; that cause was not traced. Every other figure moved by under 1 ps.
+The figures that moved by more than 5 ps against release 1.2's layout,
+timed the same way, are given in the following table with their causes,
+found by timing the worst path of each on both layouts.
+
+==========================  =============  =============================================
+Figure                      1.2 to 2.0     Cause
+==========================  =============  =============================================
+Report input setup          64.5 to        1.2's worst path ran from ``rpt_ready`` to the
+                            109.1          pair toggle through spare gates and the old
+                                           repeater chain to the register file; in 2.0
+                                           that logic is synthesized and placed, and the
+                                           worst path ends at ``rpt_valid_q``
+Report output setup         200.2 to       The worst path now starts at the core reset
+                            151.2          synchronizer and runs through the report
+                                           branch to the ``rpt_valid`` gate (by design)
+Report input hold           26.2 to        A new endpoint of the report buffer, with
+                            36.5           hold repaired in both modes
+Channel input hold, output  16.3 to        New endpoints and startpoints of the new
+hold                        22.7; 113.1    placement
+                            to 105.9
+AXI4-Lite input setup       535.5 to       Same path (``s_axi_araddr[9]`` to
+                            547.3          ``read_data[3]``), placed anew
+AXI4-Lite input hold,       3.8 to 19.0    Hold is repaired in shift at the clock tree
+shift                                      and global route stages
+AXI4-Lite output setup,     692.0 to       The register reset synchronizer's output
+irq output setup            672.9; 784.7   reaches these ports through five buffers that
+                            to 667.8       repair put on the register reset net, where
+                                           1.2 had one inverter; the paths keep over
+                                           650 ps of slack, so repair did not shorten
+                                           them
+irq output hold             89.1 to 80.6   Same path (``irq_enable[0]`` to ``irq``),
+                                           placed anew
+Test ports output setup,    154.1 to       Other chain ends after stitching on the new
+output hold                 182.8; 67.9    placement
+                            to 58.6
+core_rst_n                  848.9 to       The core reset synchronizer stands at the
+                            648.2          core's centre, about 130 um further from the
+                                           pin
+==========================  =============  =============================================
 
 5 Power
 =======
@@ -376,7 +432,8 @@ View                          Contents                                Made by
 ``tomcod_csi.func.SS.lib``    Timing model at SS in func: clock to    Timing model writer of the layout tool, one
 ``tomcod_csi.func.FF.lib``    output against core_clk and reg_clk,    corner a session, from the extracted
                               input setup and hold, clock tree        design and the func SDC without
-                              paths, area of the die                  ``set_driving_cell``
+                              paths, area of the die                  ``set_driving_cell``, the inputs of a gate
+                                                                      timed one by one
 ``tomcod_csi.v``              Netlist without taps, fill and decap;   Verilog writer with those cells removed
                               ties and macros stay
 ``tomcod_csi.physical.v``     Netlist of every instance with supply   Verilog writer with supply pins
@@ -394,17 +451,17 @@ pins of both netlists and both Liberty models against each other, that
 FF clock-to-output lies below SS on every output, the SPEF's nets against
 the DEF's routed nets, the SDC's clocks and port delays, and that each
 port's worst setup and hold slack in the models is within 2 ps of the flat
-layout's under the same constraints. In run release 1.1 all 61 of its checks
-passed, with the models' port slacks at most 0.85 ps (SS) and 0.47 ps (FF)
+layout's under the same constraints. In run release 2.0 all 61 of its checks
+passed, with the models' port slacks at most 0.82 ps (SS) and 0.51 ps (FF)
 from the flat layout's, the reset bounds aside.
 
-For release 1.2 the views are built from the ECO's layout by ``make
-views-eco`` into ``build/eco/tomcod_csi/views``, which ``make signoff``
-runs before the ECO's sign-off. On the candidate run of release 1.2 the
-views check passed 61 of 61 on the ECO's views, with the models' port
-slacks at most 0.85 ps (SS) and 0.47 ps (FF) from the flat layout's. The
-abstract and the pins are those of release 1.1, since only metal inside
-the block changed.
+Both the models and the flat side of that comparison are timed with the
+inputs of a gate that carry one signal taken one by one, as sign-off and a
+top's timer take them. With the layout tool's default, which takes such
+inputs as switching together, the model's hold arc of ``s_axi_rvalid``
+came out 16.7 ps early at SS, where one signal reaches that
+port's last gate on two inputs, and the check failed 59 of 61 on release 2.0's
+first views (``runs/base_2_0.rst``).
 
 The following is not checked on the views. The GDS copy gets no DRC or LVS
 of its own, since sign-off runs them on the same file. The LEF has not been
@@ -427,32 +484,34 @@ stage places them (``flow/tomcod_csi/spares.tcl``) after the taps and the
 supply grid and before any logic, on legal sites, LOCKED, so that placement,
 repair and legalization work around them. Each cluster is one set of the
 cells in the following table, in two abutted rows of 5.508 x 0.54 um. The
-cells that the metal change of release 1.2 uses (section 9.3) and those
-left are counted by the spare-cell check on its layout.
+clusters nearest the ``reg_clk`` registers carry a third row of flops on
+that clock's tree, described under "Register clock rows" below. No cell of
+the clusters is used in release 2.0; the spare-cell check counts those
+used and left on any layout.
 
-=====================  =====  ======  ====  =====  ==================================================
-Cell                   Each   Total   Used  Left   Use
-=====================  =====  ======  ====  =====  ==================================================
-NAND2xp5_ASAP7_75t_L   2      126     1     125    Compare and saturation terms
-NOR2xp67_ASAP7_75t_L   2      126     2     124    Compare and saturation terms
-AOI21xp5_ASAP7_75t_L   1      63      0     63     Compound gates of a compare or a next-state term
-OAI21xp5_ASAP7_75t_L   1      63      0     63
-AOI22xp5_ASAP7_75t_L   1      63      0     63
-OAI22xp5_ASAP7_75t_L   1      63      0     63
-XOR2xp5_ASAP7_75t_L    1      63      0     63     Equality compare, parity, an increment's sum bit
-XNOR2xp5_ASAP7_75t_L   1      63      1     62
-AO22x1_ASAP7_75t_L     1      63      1     62     Two-way select (with an inverter on its select)
-INVx1_ASAP7_75t_L      2      126     6     120    Select inversion, polarity
-INVx4_ASAP7_75t_L      1      63      0     63     Inverter of the higher drive
-BUFx2_ASAP7_75t_L      1      63      3     60     Buffers of two drives, for timing
-BUFx4_ASAP7_75t_L      1      63      3     60
-SDFHx1_ASAP7_75t_R     2      126     0     126    Register bits, the design's most used flop
-SDFHx2_ASAP7_75t_L     1      63      0     63     Register bit of the higher drive
-ICGx1_ASAP7_75t_L      1      63      0     63     Clock gate of a new register field
-TIEHIx1_ASAP7_75t_L    1      63      0     63     Tie of the cluster's inputs
-TIELOx1_ASAP7_75t_L    1      63      0     63     Tie of the cluster's inputs
-Total                  22     1,386   17    1,369  177.3 um2
-=====================  =====  ======  ====  =====  ==================================================
+=====================  =====  ======  ==================================================
+Cell                   Each   Total   Use
+=====================  =====  ======  ==================================================
+NAND2xp5_ASAP7_75t_L   2      126     Compare and saturation terms
+NOR2xp67_ASAP7_75t_L   2      126     Compare and saturation terms
+AOI21xp5_ASAP7_75t_L   1      63      Compound gates of a compare or a next-state term
+OAI21xp5_ASAP7_75t_L   1      63
+AOI22xp5_ASAP7_75t_L   1      63
+OAI22xp5_ASAP7_75t_L   1      63
+XOR2xp5_ASAP7_75t_L    1      63      Equality compare, parity, an increment's sum bit
+XNOR2xp5_ASAP7_75t_L   1      63
+AO22x1_ASAP7_75t_L     1      63      Two-way select (with an inverter on its select)
+INVx1_ASAP7_75t_L      2      126     Select inversion, polarity
+INVx4_ASAP7_75t_L      1      63      Inverter of the higher drive
+BUFx2_ASAP7_75t_L      1      63      Buffers of two drives, for timing
+BUFx4_ASAP7_75t_L      1      63
+SDFHx1_ASAP7_75t_R     2      126     Register bits, the design's most used flop
+SDFHx2_ASAP7_75t_L     1      63      Register bit of the higher drive
+ICGx1_ASAP7_75t_L      1      63      Clock gate of a new register field
+TIEHIx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
+TIELOx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
+Total                  22     1,386   177.3 um2
+=====================  =====  ======  ==================================================
 
 Placement. The clusters stand on a staggered grid of 26 um pitch (points
 where i + j is even), which leaves no point of the open core more than
@@ -474,13 +533,13 @@ nets and every spare but the flops are dont_touch, so repair does not
 buffer, resize or remove them. The flops have D, SE and SI tied low and QN
 free.
 
-- Clock: the spare flops hang on ``core_clk``'s tree in the base layers,
-  as sinks that the tree builder balances with the design's registers, so
-  that a metal change that uses one changes no tree. The cost is 189 more
-  sinks on a tree of about 16,600. A register field of ``reg_clk`` needs
-  its flops' CLK moved to a ``reg_clk`` leaf net, which is a change of that
-  tree. The clock gate's CLK is tied low: using it means routing its GCLK
-  to the flops that it gates, which changes the tree anyway.
+- Clock: the clusters' own flops hang on ``core_clk``'s tree in the base
+  layers, as sinks that the tree builder balances with the design's
+  registers, so that a metal change that uses one changes no tree. The
+  cost is 189 more sinks on a tree of about 16,700. A register field of
+  ``reg_clk`` takes the flops of a register clock row instead. The clock
+  gate's CLK is tied low: using it means routing its GCLK to the flops
+  that it gates, which changes the tree anyway.
 - Scan: the spare flops stay out of the 16 chains, whose lengths stay 1,035
   to 1,036. A spare flop that a change puts into use is a non-scan flop
   (SE tied low) unless the change also splices it into a chain and moves
@@ -489,10 +548,57 @@ free.
 - Names: every spare is ``spare_NN_ROLE``, with NN the cluster (numbered
   from the south-west, row by row) and ROLE one of nand_a, nand_b, nor_a,
   nor_b, aoi21, oai21, aoi22, oai22, xor, xnor, sel, inv_a, inv_b, inv_x4,
-  buf_x2, buf_x4, flop_a, flop_b, flop_c, icg, tie_hi and tie_lo. The tie
-  nets are ``spare_NN_hi`` and ``spare_NN_lo``. The floorplan stage writes
-  the plan to ``build/tomcod_csi/reports/spares_plan.tsv``, which a change
-  reads to find the nearest free spares.
+  buf_x2, buf_x4, flop_a, flop_b, flop_c, icg, tie_hi and tie_lo, or
+  reg_flop_a to reg_flop_d in a register clock row. The tie nets are
+  ``spare_NN_hi`` and ``spare_NN_lo``. The floorplan stage writes the
+  clusters' plan to ``build/tomcod_csi/reports/spares_plan.tsv`` and the
+  placement stage the rows' plan to ``spares_reg_plan.tsv`` beside it, in
+  the same columns. A change reads both to find the nearest free spares.
+
+Register clock rows. The clusters that serve the register file and the
+other ``reg_clk`` registers each carry a third row of the flops in the
+following table, abutting the cluster. A cluster's own two rows have only
+about 0.6 um free, so the flops take a row of their own rather than a
+larger die.
+
+=====================  =====  =====  ==================================================
+Cell                   Each   Total  Use
+=====================  =====  =====  ==================================================
+SDFHx1_ASAP7_75t_R     3      15     Register bits of the register file's own type
+SDFHx2_ASAP7_75t_L     1      5      Register bit of the higher drive
+Total                  4      20     7.3 um2, 5.454 um of the cluster's 5.508 um width
+=====================  =====  =====  ==================================================
+
+The placement stage places the rows (``flow/tomcod_csi/spares_reg.tcl``)
+right after global placement and the reset synchronizer moves, and before
+scan stitching, repair and the clock tree. It reads the placed registers of
+``reg_clk`` and covers them greedily: the row that brings the most
+registers within 26 um of one of its flops is taken first, and so on until
+every register is covered. Every other cluster with a ``reg_clk`` register
+within 26 um of its row then gets a row too, so that each cluster serving
+the register file holds flops of its own and a register field of several
+bits finds them near. The 4 um under the check's 30 um leaves room
+for legalization and repair, as for the clusters. A row stands directly
+above its cluster, or below it where the row above is missing or taken,
+from the cluster's west edge, and is LOCKED. In release 2.0's layout (run release 2.0) five
+rows stand beside clusters 00, 01, 04, 07 and 13, along the south edge by
+the register file and at the south-west corner by the register reset
+synchronizer, and the farthest of the 114 ``reg_clk`` registers is
+16.6 um from one of their flops.
+
+The row's flops have D, SE and SI on the cluster's tie-low net and QN free,
+like the cluster's own flops. Their CLK is put on the net of port
+``reg_clk`` before the tree is built, so the tree builder takes them as
+``reg_clk`` sinks and balances them with the register file. On the routed
+layout ``reg_clk``'s tree has 157 sinks (114 registers, 23 lockup latches
+and the 20 spares). They are LOCKED but not
+dont_touch, because a dont_touch flop stops the tree builder.
+
+The flops are non-scan. They stay out of the chains, so the chains keep
+their released length and order, and a bit that a change puts into one of
+them is not observed by scan. A change that needs the bit in a chain
+splices the flop in and moves its SE to ``scan_en``, which changes the
+chain's length and the shift patterns.
 
 Basis of the count. The clusters' number follows from the 30 um reach
 alone, and their mix from what a metal-only change of this block needs: a
@@ -505,7 +611,9 @@ give 12 flops, 8 XOR or XNOR, 16 NAND or NOR, 16 compound gates and 4
 selects, which is an 8-bit equality compare with its AND tree, or a 4-bit
 saturating count with its register, at any place of the die. The
 177.3 um2 are 1.34% of the 13,220.6 um2 of standard cells that the
-floorplan counts.
+floorplan counts. The register clock rows' number follows from the reach
+of the ``reg_clk`` registers alone, and their four flops from the width of
+a cluster.
 
 The spares are in the hand-off netlists (``tomcod_csi.v`` and
 ``tomcod_csi.physical.v``); the abstract's pins are unchanged. Equivalence
@@ -516,13 +624,42 @@ structure, equivalence and RTL checks passed with them and needed no
 entry in the configuration.
 
 The spare-cell check (``make check-spares``, ``signoff/checks/spares.py``)
-reads the routed DEF and the plan, gives the spares by type, used and left,
-and the largest distance from any standard cell to the nearest complete
-cluster, and fails over 30 um or when a planned spare is missing, moved,
-turned or resized. A cluster counts as complete while its cells stand as
-planned, whether or not a change uses some of them, so on the release 1.2
-layout the reach of the unused spares near clusters 01, 07, 13 and 30 is
-shorter than the check reports.
+reads the routed DEF and both plans and gives the spares by type, used and
+left. It fails when a planned spare is missing, moved, turned or resized,
+and on two reaches, each over 30 um. The first is the largest distance from
+any standard cell to the nearest complete cluster. The second is the
+``reg_clk`` reach, the largest distance from any ``reg_clk`` register to
+the nearest spare flop whose CLK net is a ``reg_clk`` leaf. A register is a
+flop whose clock traces back to port ``reg_clk`` through buffers, inverters
+and clock gates, and a leaf is a net that traces back to it through clock
+buffers alone. Lockup latches are scan cells and are not counted. The
+check's figures on release 2.0's layout (run release 2.0) are given in the
+following table.
+
+==============================================================  ==========  =====
+Figure                                                          Value       Limit
+==============================================================  ==========  =====
+Clusters complete                                               63 of 63
+Farthest standard cell from a complete cluster                  26.3 um     30 um
+Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves        114 / 20
+Farthest ``reg_clk`` register from such a spare flop            16.6 um     30 um
+==============================================================  ==========  =====
+
+The farthest register is ``u_regs.read_data[28]``, 16.6 um from
+spare_01_reg_flop_d, against 16.4 um as planned after global placement.
+With two rows (an earlier form of the stage, which took only the greedy
+cover), one of the 23 lockup latches on ``reg_clk`` lay 32.4 um from a
+spare flop on that clock. The check was seen to fail on
+``tests/cases/checks/spares_reg_clk_moved.def``, where every cluster is
+complete but the CLK of the ``reg_clk`` spare nearest one register is
+moved to a ``core_clk`` leaf, with a ``reg_clk`` reach of 50.3 um. Removing
+a row's flop instead would fail the check as a missing spare, and show
+nothing about the reach.
+
+A cluster counts as complete while its cells stand as planned, and a spare
+flop counts for the ``reg_clk`` reach while its CLK is on a ``reg_clk``
+leaf, whether or not a change uses them. So on a layout with a metal change the
+reach of the spares left is shorter than the check reports.
 
 9.2 ECO Stage
 -------------
@@ -538,6 +675,13 @@ and set only its make variables.
   holds an endpoint. On a database that sign-off passes, with the default
   targets, the list is empty and the stage changes nothing: its DEF, netlist
   and GDS are those of ``6_final``.
+- Modes: the stage times and repairs modes func and shift together. Mode
+  shift is read beside func with ``scan_en`` held at 1, as in sign-off's
+  shift mode, in scenes of its own at SS and FF. The sign-off run's SPEF of
+  SS is read for the slow scenes of both modes and that of FF for the fast
+  ones, since a SPEF read for a corner serves that scene alone. An endpoint
+  listed from either mode is repaired; one from any other mode stops the
+  stage.
 - Targets: ``ECO_SETUP_TARGET`` and ``ECO_HOLD_TARGET`` in ps, 0 by
   default, which is sign-off's own bar, since the constraints' uncertainty
   already holds the specification's setup and hold margins. The repair aims
@@ -555,77 +699,129 @@ and set only its make variables.
 - Judging the result: ``signoff run signoff/tomcod_csi.toml -D
   layout=6_1_eco`` (with its own ``--out``).
 
+Both modes in one session read shift-mode hold at the AXI4-Lite inputs
+about 2.6 ps worse than sign-off (``u_regs.aw_word[6]``: -0.80 ps against
++1.77 ps at FF on release 1.1), while a session of one corner reads
++1.8 ps there. The port budgets' helper picks one reference register for
+both corners of a session, where sign-off picks one at each, which is the
+likely cause. The error is pessimistic, so the repair pads these inputs
+slightly more than sign-off needs.
+
+The stage was run again on release 2.0's routed database with the
+folder of its sign-off run (DEF 1934c195), once with the default targets
+and once with a hold target of 14 ps, which lists 28 endpoints, scan inputs
+of the lanes whose hold is the same in func and shift at FF (runs "eco 2.0"
+and "eco trial 2.0"). The results are given in the following table.
+
+========================================  ===============  =================
+Figure                                    Default targets  Hold target 14 ps
+========================================  ===============  =================
+Endpoints listed                          0                28
+Cells added, resized, removed             0, 0, 0          29, 4, 0
+DEF, netlist and GDS against 6_final      identical        changed
+Worst listed endpoint, stage after        n/a              +25.8 ps
+Worst listed endpoint, sign-off after     n/a              +25.0 ps
+Sign-off worst hold, FF, both modes       +12.5 ps         +14.1 ps
+Sign-off worst setup, func SS             +55.0 ps         +55.0 ps
+========================================  ===============  =================
+
+The trial's layout was judged by ``signoff run ... -D layout=6_1_eco --only
+slack`` alone (PASS, 36 of 36 items); its other checks were not run. The
+same two runs on release 1.1's database (runs "eco modes 1.1" and "eco
+modes trial 1.1", hold target 11 ps, 3 endpoints of func and 28 of shift)
+changed nothing with the default targets and added 29 cells with the
+trial's, after which sign-off's worst hold was +11.2 ps in func FF and
+shift FF.
+
 A functional change in metal only is the metal stage of section 9.3.
 
 9.3 Metal-Only Change
 ---------------------
 
-Release 1.2 is a metal-only change of release 1.1: the base layers (every
-cell, tap and fill cell in its place, the clock tree and the pins) are those
-of release 1.1, and only wires and vias on M1 to M7 and V1 to V6 changed.
-The frozen design's RTL, bench and scripts stay as they were, so that make
-rebuilds release 1.1's database. The change itself is held in ``eco/``:
-``pair_done.patch`` (RTL, bench, specification and interface) and
-``pair_done.eco`` (the connection change). The steps are given in the
-following table.
+A metal-only change keeps the base layers of a released layout (every
+cell, tap and fill cell in its place, the clock tree and the pins) and
+changes only wires and vias on M1 to M7 and V1 to V6, with the spare cells
+of section 9.1. The frozen design's RTL, bench and scripts stay as they
+are, so that make still rebuilds the base. The change is given to make in
+variables, none of which has a default:
+
+- ``METAL_BASE_MD5``, the md5 digest of the base's ``6_final.def``. The
+  stage stops on any other base.
+- ``METAL_CHANGE``, the connection change, one pin moved onto a net a line
+  (format in ``flow/README.rst``).
+- ``ECO_PATCH``, the patch of the RTL, bench, model, specification and
+  interface, which make applies to a copy.
+- ``ECO_CONFIG``, the change's own sign-off configuration, which includes
+  the block's locked limits, takes the patched sources and holds the base
+  layers by a ``[frozen]`` table and goals of its own.
+- ``METAL_SIGNOFF_DIR``, the sign-off run that the stage's correlation and
+  the boundary report read.
+
+The steps are given in the following table.
 
 ============================  ======================================================================
 Step                          What it does
 ============================  ======================================================================
 ``make eco-src``              Copies the RTL, bench, model and documents into ``build/eco/src`` and
-                              applies ``pair_done.patch``, with a design description of the copy
+                              applies ``ECO_PATCH``, with a design description of the copy
 ``make eco-synth``            Synthesizes the patched RTL (``build/eco/synth/1_synth.v``), which
                               sign-off's equivalence check takes as its reference
-``make metal``                Checks that release 1.1's DEF, as make built it, has the release's
-                              digest (``eco/base.md5``), then runs ``flow/tomcod_csi/metal.tcl`` on
-                              a copy of ``6_final.odb``: each line of ``pair_done.eco`` moves one
-                              pin onto a net, the wires of every net that gains or loses a pin are
-                              removed, and the router draws them again. The stage fails if any
-                              cell is added, moved, resized or removed, and writes the change list
-                              (instance, pin, old net, new net) and the spares used and left
-``make metal-timing``         Times every changed pin, and the whole design, in both modes at SS
-                              and FF on the stage's own extraction, and fails under sign-off's bar
-                              plus 7 ps (setup, SS) or 3 ps (hold, FF)
-``make signoff-eco``          The above, the hand-off views of the ECO layout, the sign-off run of
-                              ``signoff/tomcod_csi_eco.toml`` and the project's checks on the ECO
-                              layout; ``make signoff`` runs it after the base's sign-off
+``make metal``                Checks that the base DEF has the digest ``METAL_BASE_MD5``, then runs
+                              ``flow/tomcod_csi/metal.tcl`` on a copy of ``6_final.odb``: each line
+                              of ``METAL_CHANGE`` moves one pin onto a net, the wires of every net
+                              that gains or loses a pin are removed, and the router draws them
+                              again. The stage fails if any cell is added, moved, resized or
+                              removed, and writes the change list and the spares used and left
+``make metal-timing``         Extracts the layout with sign-off's extractor and rules, as for the
+                              hand-off SPEF, and times every changed pin and the whole design in
+                              both modes at SS and FF, failing under sign-off's bar plus 7 ps
+                              (setup, SS) or 3 ps (hold, FF); it also writes every endpoint's
+                              setup slack at SS and hold slack at FF
+``make metal-correlate``      Compares those endpoint slacks with a sign-off run of the same layout
+``make signoff-eco``          metal-timing, the hand-off views of the ECO layout, the sign-off run
+                              of ``ECO_CONFIG`` and the project's checks on the ECO layout
 ============================  ======================================================================
 
-The ECO's sign-off configuration includes the block's locked limits and
-its modes, takes the patched sources, and has a ``[frozen]`` table whose
-start is release 1.1's DEF. It keeps base layers, placement, clock tree,
-ports, pin shapes, pin order and outline, and the supply straps on M8, M9,
-V7 and V8. Its own goals hold cells added, removed, moved and resized at 0
-and the nets that the router drew again at the 45 that the change file
-touches.
+A change file without a change is accepted: the router is not called and
+the layout stays the base's, so that the stage's timing can be compared
+with the base's own sign-off run. On release 1.1's base the DEF and
+netlist of such a run were the base's byte for byte and the GDS differed
+in its record dates alone (run "metal base 1.1").
 
-The change uses 17 spares in clusters 30 (beside the report port), 07, 01
-and 13 (beside the register file). Its functions are as follows.
+Release 1.2 used these variables with the files of its commit (0ced3ad):
+``eco/base.md5`` (5ea01be5, release 1.1's DEF), ``eco/pair_done.eco``,
+``eco/pair_done.patch`` and ``signoff/tomcod_csi_eco.toml``, which later
+commits no longer hold. The metal stage of release 2.0's flow, given
+release 1.1's base and ``pair_done.eco`` from that commit, gave release
+1.2's ECO layout again, its DEF at digest 8b70dadd (run "metal rebuild
+1.2"). The change used 17 spares in clusters 30 (beside the report port),
+07, 01 and 13 (beside the register file). Its functions are as follows.
 
-- Fourth report accepted: NOR2 of the presented report's combination bits
-  (from the QN of their flops) and a NAND2 with the report handshake drive
-  the existing repeater chain that carried the old condition to the pair
-  toggle beside the register file.
-- Pair toggle: an XNOR2 and a NOR2 beside the toggle build its next state,
-  cleared by the synchronized register reset, and the old gate is left
-  without a load, so that the long core reset net keeps its wires. The
-  register side's event gate takes a tie-high input in place of the core
-  reset.
-- ID bit 8: an AO22 (used as an AND2) clears read value bit 8, low true,
+- Fourth report accepted: a NOR2 of the presented report's combination
+  bits (from the QN of their flops) and a NAND2 with the report handshake
+  drove the existing repeater chain that carried the old condition to the
+  pair toggle beside the register file.
+- Pair toggle: an XNOR2 and a NOR2 beside the toggle built its next state,
+  cleared by the synchronized register reset, and the old gate was left
+  without a load, so that the long core reset net kept its wires.
+- ID bit 8: an AO22 (used as an AND2) cleared read value bit 8, low true,
   for word 0, so that ID bits [11:8] read 1.
 - Hold: nine inputs of the register file, whose shift-mode hold release 1.1
-  met by 1.8 to 3.7 ps, each get a spare BUFx2, BUFx4 or inverter pair in
-  front of their D pin, since the rerouted wires beside them took about
-  0.6 ps off their slack.
+  met by 1.8 to 3.7 ps, each got a spare BUFx2, BUFx4 or inverter pair in
+  front of their D pin.
 
-Two first trials shaped this form. With ``rpt_valid`` gated by the
+Two first trials shaped that form. With ``rpt_valid`` gated by the
 synchronized core reset, the reset tree's arrival at select (760 ps after
-the clock) left the port at -196 ps, so the gate was dropped and the
-specification states that ``rpt_valid`` falls at E + 1. With the pair
-toggle's reset pin moved from the core reset net, the router redrew that
-long net and moved a neighbour and a clock leaf net to clear a via
-conflict, so the toggle's next state is built in spares instead. The
-trials are in ``runs/metal_eco.rst``.
+the clock) left the port at -196 ps, so release 1.2 kept ``rpt_valid``
+falling at E + 1; release 2.0 gates it in its base layers (section 3). With
+the pair toggle's reset pin moved from the core reset net, the router
+redrew that long net and moved a neighbour and a clock leaf net, so the
+toggle's next state was built in spares instead (``runs/metal_eco.rst``).
+
+On release 2.0's layout the stage ran with the change file without a change
+(``tests/cases/metal_none.eco``, METAL_BASE_MD5 of DEF 1934c195) for the
+correlation of its timing with sign-off's (run "metal corr 2.0", wire
+correlation document, section 6).
 
 9.4 Limits of the Base Layers
 -----------------------------

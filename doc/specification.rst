@@ -445,13 +445,14 @@ the smallest 1.6:1 rectangle that holds it, 618 rows (166.86 um) by
 utilization was 51.5%. The netlist of release 1.0 (run release, commit
 951261f) starts at 51.29% and ends at 53.18% after repair, the clock tree
 and fill; release 1.1 (run release 1.1, commit e4f7eb3), with the spare
-cells, starts at 51.69% and ends at 54.07%. Even with the core margin taken to zero, a 1.6:1 outline that
+cells, starts at 51.69% and ends at 54.07%, and release 2.0 (run release
+2.0) starts at 51.68% and ends at 54.25%. Even with the core margin taken to zero, a 1.6:1 outline that
 holds the store (a core of 266.976 x 166.86 um) gives that netlist at most
 51.8%, so the 53% target is out of reach without padding, and the miss is
 listed as pending.
 
-The placed design has about 103,000 instances (cells, taps and ties), about
-2.2 times the 48,000 of the requirements. A lane is about 16,500 cells and
+The placed design of release 2.0 has 106,470 instances without taps, fill
+and macros, about 2.2 times the 48,000 of the requirements. A lane is about 16,500 cells and
 projection about 35,600, so no accepted lane count comes near 48,000, and
 LANES = 2, the nearest, misses the throughput target (32,768 cycles per
 subband). LANES = 3 is the smallest count that meets it.
@@ -465,10 +466,13 @@ stand on a staggered 26 um grid over the placeable core, with clusters
 added where the grid leaves a point more than 26 um from one, so that every
 standard cell lies within 30 um (Manhattan, centre to centre) of a complete
 cluster. They are placed in the floorplan stage before the logic and
-locked, and stay out of the scan chains. Their plan (mix, grid, ties,
-clock and scan choices, names and the basis of the count) is given in the
-integration notes, section "Spare Cells". They raise the starting
-utilization by 0.39 points.
+locked, and stay out of the scan chains. The clusters that serve the
+``reg_clk`` registers carry a third row of four non-scan flops on
+``reg_clk``'s tree (20 flops in release 2.0), placed after global placement,
+so that every ``reg_clk`` register lies within 30 um of one. Their plan
+(mix, grid, ties, clock and scan choices, names and the basis of the count)
+is given in the integration notes, section "Spare Cells". The clusters
+raise the starting utilization by 0.39 points.
 
 11 Known Limits
 ===============
@@ -502,31 +506,31 @@ The requirements name three risks of the design:
   loop.
 
 The design decision taken for each risk, and the figure measured on run
-release 1.1 (clean checkout of commit e4f7eb3) by the whole sign-off run and
-the project's checks, are given in the following table. The clock figures of
+release 2.0 by the whole sign-off run and the project's checks, are given
+in the following table. The clock figures of
 every corner are given in the integration notes, section 2.2.
 
 =========  ==================================================  ========================================
-Risk       Design decision                                     Measured in run release 1.1 (e4f7eb3)   
+Risk       Design decision                                     Measured in run release 2.0
 =========  ==================================================  ========================================
-Clock      The core clock enters at the southwest corner       core_clk insertion delay 294.8 ps and
-           and must pass the covariance stores to reach the    skew 27.1 ps at SS, against 350 ps and
+Clock      The core clock enters at the southwest corner       core_clk insertion delay 339.2 ps and
+           and must pass the covariance stores to reach the    skew 42.4 ps at SS, against 350 ps and
            lanes in the center and east. The tree is the       80 ps. The delay is an estimate, since
            builder's, from one LVT root buffer at the corner,  its latest pin is a macro clock pin.
-           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 304.6 ps
+           with LVT buffers of x8 to x16, wires on M5 to M7    reg_clk insertion delay 311.6 ps
            at twice the spacing and a skew bound of 50 ps,     against 420 ps. Crossing skew at most
-           which keeps a reserve for routing. Each macro       35.8 ps, at SS.
+           which keeps a reserve for routing. Each macro       18.2 ps, at SS, against 20 ps.
            clock pin has a buffer of its own, and the
-           reg_clk tree is delayed at its port to the mean
-           arrival of the core tree. Skew is measured over
-           every register, gated or not, and every macro
-           clock pin.
+           reg_clk tree is delayed at its port so that both
+           trees arrive together at the crossing registers.
+           Skew is measured over every register, gated or
+           not, and every macro clock pin.
 Broadcast  Each beam bank and covariance store feeds all       Worst setup slack from a bank or store
            three lanes. Every wrapper registers the macro's    read data register to a lane register
-           read data next to the macro, and that register      485.9 ps at SS (u_bank_a0 to lane 1).
-           drives the lanes over one full cycle. Each lane     Worst hold slack 21.8 ps at FF, on a
-           captures the words it needs into registers of its   scan input (u_bank_b1 to lane 0), and
-           own, with strobes that the sequencer gives it       22.1 ps on a data input.
+           read data next to the macro, and that register      510.8 ps at SS (u_bank_b0 to lane 0).
+           drives the lanes over one full cycle. Each lane     Worst hold slack 15.0 ps at FF, on a
+           captures the words it needs into registers of its   scan input (u_bank_a1 to lane 2), and
+           own, with strobes that the sequencer gives it       22.4 ps on a data input.
            alone (section 8.3), and its arithmetic starts
            from that copy.
 Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of csi_select held in

@@ -16,7 +16,10 @@ estimated or extracted wires, unless the row names the sign-off command.
 DRC counts the router's markers. Area is the standard-cell area without the macros (9,685 um2).
 "st" marks the metal stage's own timing, and "n/c" a trial whose change
 file was not committed; the metal runs' area is the base layers', since
-they change no cell, and their hold is shift FF's.
+they change no cell, and their hold is shift FF's. Rows from "trial 1" on
+are release 2.0's; "n/c" there marks a trial on a working tree whose flow
+inputs were later committed with the settings that the trial decided
+(``runs/base_2_0.rst``).
 
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
@@ -60,6 +63,14 @@ metal t3     745cc17  Sign-off part   +35.6 st   0           +3.6 st     n/a    
 metal        6da376f  Metal stage     +35.6 st   0           +3.1 st     n/a        0       14,471
 release 1.2  ce755ca  Sign-off        +41.3      0           +3.8        0          0       14,471
 1.2 bars     0ced3ad  Sign-off        +41.3      0           +3.8        0          0       14,471
+cases 2.0    590387f  Bench           n/a        n/a         n/a         n/a        n/a     n/a
+trial 1      n/c      Sign-off part   +46.1      0           +12.5       n/a        0       n/a
+trial 2      n/c      Detailed route  +35.1      0           +13.1       0          0       n/a
+views 2.0    5e5a5ae  Sign-off        +55.0      0           +12.5       0          0       14,549
+eco 2.0      f8bba08  ECO stage       n/a        n/a         n/a         n/a        n/a     14,549
+eco tr 2.0   f8bba08  Sign-off part   +55.0      0           +14.1       n/a        0       n/a
+metal c 2.0  f8bba08  Metal stage     +54.9 st   0           +12.4 st    n/a        n/a     14,549
+release 2.0  f8bba08  Sign-off        +55.0      0           +12.5       0          0       14,549
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -86,4 +97,8 @@ release_1_1_paths.rst   Closure path tables of run release 1.1, written by ``mak
 eco_cases.rst           Release 1.2's bench cases failing on release 1.1's RTL and passing on the patch
 metal_eco.rst           The metal-only change's trials, its final form and the stage's timing
 release_1_2.rst         Release 1.2: the candidate run of both configurations and the release bars run
+cases_2_0.rst           Release 2.0's bench cases failing on release 1.2's RTL and passing on 2.0's
+base_2_0.rst            Release 2.0's base-layer trials: report branch, hold in both modes, reg_clk
+                        balance, timing views, the ECO and metal stages on 2.0's layout
+release_2_0.rst         Release 2.0: the candidate run, the release bars run and the second record run
 ======================  ==========================================================

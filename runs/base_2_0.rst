@@ -114,3 +114,62 @@ The clock-tree check fails over 20 ps of crossing skew. On release 1.1's
 routed layout it failed::
 
     FAIL clock_tree: insertion core_clk 294.8 ps (limit 350), reg_clk 304.6 ps (limit 420), skew 27.1 ps (limit 80), crossing skew 35.8 ps (limit 20); crossing skew -35.8 ps at slow (scan_lockup_5_18/CLK->u_regs.config_nsb[1]$_DFFE_PP_/CLK); ...
+
+6 Working Sign-Off and Timing Views
+===================================
+
+Run "views 2.0" was ``make signoff THREADS=4`` in the working folder at
+commit 5e5a5ae, whose base flow inputs are the candidate's (its DEF has the
+candidate's digest, 1934c195). Every sign-off check passed but record,
+which compared the figures with release 1.2's rows (wire length 531,731 um
+against 513,768 um). The project's views check failed::
+
+    FAIL  Liberty SS port slacks within 2.0 ps of the flat layout (worst 3.00 ps, s_axi_rvalid min apart)
+    FAIL  Liberty FF port slacks within 2.0 ps of the flat layout (worst 2.73 ps, s_axi_rvalid min apart)
+
+The model's earliest arrival at ``s_axi_rvalid`` was a rising edge at
+486.93 ps, where the flat layout's rising edge came at 503.59 ps and its
+falling edge at 489.93 ps. The layout tool times a gate whose inputs carry
+one signal as switching together, and marks the outputs behind such gates
+in the model it writes; one signal reaches the port's last gate
+(``AOI21xp5``) on two inputs. With those inputs timed one by one in the
+model's session the model read 502.95 ps. Timed that way on both sides of
+the comparison, as sign-off times them, the views check passed 61 of 61
+(worst 0.82 ps at SS, 0.51 ps at FF); timed so on the model side alone, the
+inputs' hold differed by up to 7.85 ps.
+
+7 ECO Stage on Release 2.0
+==========================
+
+``make eco`` with the default targets on run "views 2.0"'s database and
+sign-off folder listed no endpoint and left the DEF, netlist and GDS
+identical to ``6_final`` (run "eco 2.0")::
+
+    eco: sign-off lists no endpoint under the targets; nothing is changed
+
+With ``ECO_HOLD_TARGET=14`` (run "eco tr 2.0") it listed 28 hold
+endpoints, scan inputs of the lanes at +12.5 to +14 ps in both modes at
+FF, timed and repaired both modes, and added 29 cells and resized 4::
+
+    eco: before repair: scene fast       setup    240.6 ps, hold    12.4 ps
+    eco: before repair: scene shift_fast setup    775.0 ps, hold    12.4 ps
+    eco: 29 cells added, 4 resized, 0 removed (build/tomcod_csi/reports/6_1_eco_changes.tsv)
+    eco: after repair: scene fast       setup    240.6 ps, hold    14.1 ps
+    eco: after repair: scene shift_fast setup    775.0 ps, hold    14.1 ps
+
+Sign-off's slack check on that layout (``--only slack``) passed 36 of 36,
+with the listed endpoints at +25.0 ps or more (+25.8 ps in the stage), the
+worst hold at +14.1 ps in both modes at FF and setup unchanged at +55.0 ps.
+
+8 Metal Stage on Release 2.0
+============================
+
+``make metal metal-timing`` with ``METAL_CHANGE=tests/cases/metal_none.eco``
+and the DEF's digest, then ``make metal-correlate`` against the sign-off
+folder of run "views 2.0" (run "metal c 2.0")::
+
+    metal_correlate: setup pins: 67468 endpoints, mean error -0.15 ps, largest error 21.68 ps, most optimistic +1.20 ps at u_regs.read_data[0]$_DFFE_PP_/D in func (stage 579.07, sign-off 577.86)
+    metal_correlate: hold pins: 67464 endpoints, mean error -0.28 ps, largest error 15.98 ps, most optimistic +1.02 ps at u_cov_b.u_macro/addr_in[0] in shift (stage 69.58, sign-off 68.56)
+
+The stage's reserves of 7 ps (setup) and 3 ps (hold) stand above these
+(wire correlation document, section 6).

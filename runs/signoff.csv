@@ -1,18 +1,18 @@
 name,figure,value
 tomcod_csi,bench_subband_cycles,22135
-tomcod_csi,cell_area_um2,14470.6
+tomcod_csi,cell_area_um2,14549.5
 tomcod_csi,core_area_um2,44980.1
 tomcod_csi,die_area_um2,46884.1
 tomcod_csi,excepted_endpoints,8
 tomcod_csi,exceptions,4
-tomcod_csi,hold_slack_ns,0.001774
+tomcod_csi,hold_slack_ns,0.012489
 tomcod_csi,max_delays_ns,0.909
 tomcod_csi,period_ns,0.909
-tomcod_csi,power_mw,73.322
-tomcod_csi,setup_slack_ns,0.041263
-tomcod_csi,synth_cells,93891
-tomcod_csi,timed_endpoints,67638
-tomcod_csi,wire_length_um,513768
+tomcod_csi,power_mw,72.8754
+tomcod_csi,setup_slack_ns,0.055034
+tomcod_csi,synth_cells,94355
+tomcod_csi,timed_endpoints,67686
+tomcod_csi,wire_length_um,531731
 tomcod_csi_eco,bench_subband_cycles,22135
 tomcod_csi_eco,cell_area_um2,14470.6
 tomcod_csi_eco,core_area_um2,44980.1
