@@ -654,7 +654,10 @@ spare flop on that clock. The check was seen to fail on
 complete but the CLK of the ``reg_clk`` spare nearest one register is
 moved to a ``core_clk`` leaf, with a ``reg_clk`` reach of 50.3 um. Removing
 a row's flop instead would fail the check as a missing spare, and show
-nothing about the reach.
+nothing about the reach. On a copy of release 2.0's layout the same move,
+of one flop or of a whole row, is named by the check and leaves the reach
+at 16.6 um, since other rows serve the same registers
+(``runs/base_2_0.rst``).
 
 A cluster counts as complete while its cells stand as planned, and a spare
 flop counts for the ``reg_clk`` reach while its CLK is on a ``reg_clk``

@@ -173,3 +173,22 @@ folder of run "views 2.0" (run "metal c 2.0")::
 
 The stage's reserves of 7 ps (setup) and 3 ps (hold) stand above these
 (wire correlation document, section 6).
+
+9 reg_clk Reach on Copies of the Layout
+=======================================
+
+The spare check's ``reg_clk`` reach item fails on the small case
+``tests/cases/checks/spares_reg_clk_moved.def``, where one spare flop
+serves a register and its CLK is moved to a ``core_clk`` leaf::
+
+    u_reg_a is 50.3 um from the nearest spare flop on a reg_clk leaf (spare_01_reg_flop_a), over 30 um
+    FAIL spares: 2 of 2 clusters complete, farthest cell 24.5 um, reg_clk reach 50.3 um (limits 30 um), 1 problems
+
+On copies of release 2.0's routed DEF with the CLK of ``spare_04_reg_flop_a``
+(the row beside the register reset synchronizer), and then of all four
+flops of that row, moved to ``clknet_leaf_0_core_clk``, the check named
+each moved flop (``not on a reg_clk leaf: spare_04_reg_flop_a (core_clk)``)
+and passed with the reach unchanged at 16.6 um, because other rows
+serve the same registers within 30 um. A single moved
+flop therefore cannot fail the item on this layout; the small case is the
+one that shows it failing.

@@ -9,8 +9,8 @@ Release 2.0 Runs
 1 Runs
 ======
 
-Release 2.0 is the commit that holds the candidate's figures. Three runs
-decided it, each in a clean
+Release 2.0 is commit 08571d9, which holds the candidate's figures. Three
+runs decided it, each in a clean
 clone of the project beside the specification's lock, with four threads, an
 empty HOME and ``build/`` linked to an empty folder. They are listed in the
 following table.
@@ -20,9 +20,9 @@ Run                 Commit          Command
 ==================  ==============  ====================================================================
 release 2.0         f8bba08         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` (candidate)
 (candidate)
-2.0 record          release         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
+2.0 record          08571d9         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
                                     ``git diff runs/signoff.csv``
-2.0 bars            release         ``signoff run signoff/tomcod_csi.toml -j 4 --release`` on the same
+2.0 bars            08571d9         ``signoff run signoff/tomcod_csi.toml -j 4 --release`` on the same
                                     clone, after the record run
 ==================  ==============  ====================================================================
 
