@@ -71,6 +71,8 @@ eco 2.0      f8bba08  ECO stage       n/a        n/a         n/a         n/a    
 eco tr 2.0   f8bba08  Sign-off part   +55.0      0           +14.1       n/a        0       n/a
 metal c 2.0  f8bba08  Metal stage     +54.9 st   0           +12.4 st    n/a        n/a     14,549
 release 2.0  f8bba08  Sign-off        +55.0      0           +12.5       0          0       14,549
+2.0 record   08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
+2.0 bars     08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records

@@ -22,8 +22,9 @@ release 2.0         f8bba08         ``make signoff THREADS=4 SIGNOFF_ARGS=--reco
 (candidate)
 2.0 record          08571d9         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
                                     ``git diff runs/signoff.csv``
-2.0 bars            08571d9         ``signoff run signoff/tomcod_csi.toml -j 4 --release`` on the same
-                                    clone, after the record run
+2.0 bars            08571d9         ``signoff run signoff/tomcod_csi.toml -j 4 --release --out FOLDER``
+                                    on the same clone, started when the record run's sign-off and
+                                    stage-margin check had ended, while its own checks went on
 ==================  ==============  ====================================================================
 
 The release commit holds the candidate's figures in ``runs/signoff.csv``
@@ -57,6 +58,35 @@ utilization failed (51.68%, listed in ``signoff/pending``)::
     FAIL utilization: starting utilization 51.68% against the 53% target (within 1 point), final 54.25%
     PASS spares: 63 of 63 clusters complete, farthest cell 26.3 um, reg_clk reach 16.6 um (limits 30 um), 0 problems
     checks: 6 passed, 1 failed
+
+Second record run on a clean clone of the release commit::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 1674 s
+    PASS  rtl          7 of 7 items passed, 2099 s
+    PASS  drc          3 of 3 items passed, 2273 s
+    PASS  mutants      2 of 2 items passed, 2465 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tomcod_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rewrote ``runs/signoff.csv``, and ``git diff runs/signoff.csv`` was
+empty afterwards: the figures are byte-identical to the committed ones. Its
+routed DEF had the candidate's digest (1934c195).
+
+The project's checks of that run gave the candidate's results: views 61
+of 61, xcheck, clock tree (crossing skew 18.2 ps), SLVT share, layer RC,
+scan shift and spares passed, and utilization failed (51.68%, listed)::
+
+    checks: 6 passed, 1 failed
+
+Release bars run on the same clone (``--release``, its own ``--out``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with the committed rows, which
+the candidate wrote and the second record run reproduced byte for byte.
 
 3 Figures
 =========
