@@ -705,7 +705,7 @@ and set only its make variables.
 Both modes in one session read shift-mode hold at the AXI4-Lite inputs
 about 2.6 ps worse than sign-off (``u_regs.aw_word[6]``: -0.80 ps against
 +1.77 ps at FF on release 1.1), while a session of one corner reads
-+1.8 ps there. The port budgets' helper picks one reference register for
++1.8 ps there. The port budgets' reference-pin function picks one register for
 both corners of a session, where sign-off picks one at each, which is the
 likely cause. The error is pessimistic, so the repair pads these inputs
 slightly more than sign-off needs.
