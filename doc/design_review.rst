@@ -11,8 +11,8 @@ Tomcod-CSI Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
-reading of the plan later added five cases, and the releases 1.2 and 2.0
-added the cases of their changes. Each finding is listed with the
+reading of the plan later added five cases, and the releases 1.2, 2.0 and
+3.0 added the cases of their changes. Each finding is listed with the
 failing case, its severity, the fix and the test or run that covers it.
 
 2 Findings on the Plan
@@ -166,4 +166,39 @@ F5   Means matched at the clock tree stage        Serious   reg_clk's root delay
      routing                                                core tree, led by the measured drift from    20 ps)
                                                             the tree stage to the routed layout, in
                                                             steps of a few ps
+===  ===========================================  ========  ===========================================  ==================================================
+
+6 Cases of the Release 3.0 Change
+=================================
+
+Release 3.0 builds new base layers closed with ``core_clk`` at 833 ps and
+``reg_clk`` at 1,666 ps, and signs that one layout off in two
+configurations: the 1.2 GHz grade (``tomcod_csi_1200``) and the 1.1 GHz
+product (``tomcod_csi``). Its change was reviewed against the requirements
+and release 2.0 before the constraint and flow changes. The cases that
+failed, and how release 3.0 answers them, are given in the following table.
+
+===  ===========================================  ========  ===========================================  ==================================================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==================================================
+G1   The flow's own checks and the timing ECO     Serious   A make variable names the configuration      The stage-margin check and the timing ECO's
+     read the product's sign-off run at 909 ps,             whose sign-off run the stage-margin check,   no-change run, both on the grade's sign-off run
+     so every drift reads about 76 ps low and               the layer RC endpoints, the timing ECO, the
+     the timing ECO changes nothing while the               boundary and the closure path tables read;
+     grade fails                                            it names the grade
+G2   A metal-only change at 833 ps has only LVT   Serious   Each spare cluster also holds SLVT gates     The spare check's items on the new mix, and a
+     xp5 gates and RVT flops: release 1.2's                 and flops of x1 drive or more, counted in    trial metal change of release 1.2's kind timed at
+     change (+64.5 ps at 909 ps) lands near                 the SLVT share; the reg_clk spare flops      833 ps with the metal stage's reserves
+     -11.5 ps                                               stay
+G3   The crossing-skew aim reuses release 2.0's   Moderate  The lead is measured again on a 3.0 trial    The own clock-tree check's crossing skew at SS,
+     8.1 ps lead, which left 1.8 ps under the               with the bounded core tree                   TT and FF (at most 20 ps), with the reserve
+     20 ps limit                                                                                         recorded
+G4   The last setup repair at global route is     Serious   Hold repair runs after the last setup        Sign-off hold slack of at least 5 ps in each mode
+     not followed by hold repair, so an SLVT                repair at global route                       at SS and FF, in both configurations
+     swap on a lane multiplier's scan hop can
+     take its +12.5 ps hold slack near 5.7 ps
+G5   The period cannot be set per                 Moderate  The mode tables leave the common file: each  The sdc check of both configurations' sign-off
+     configuration through the common mode                  configuration's own file sets the func       runs; the constraints stop with an error when the
+     tables, since an included file cannot be               period by a variable, which the constraints  variable is unset
+     overridden                                             require
 ===  ===========================================  ========  ===========================================  ==================================================
