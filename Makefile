@@ -10,7 +10,31 @@ THREADS ?= 4
 PYTHON  ?= python3
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-CONFIG       ?= signoff/$(BLOCK).toml
+
+# ============================================================================
+# Configurations
+# ============================================================================
+# One layout, built and closed for FLOW_CONFIG (the 1.2 GHz grade) and
+# signed off in each of CONFIGS. SIGNOFF_READ names the configuration whose
+# sign-off run the flow's own consumers read: the stage-margin check, the
+# layer RC check's endpoints, the timing ECO, the boundary table and the
+# closure path tables. Each configuration's core period comes from its own
+# mode tables, and the constraints take it as CORE_PERIOD_PS.
+FLOW_CONFIG  := $(BLOCK)_1200
+CONFIGS      := $(BLOCK)_1200 $(BLOCK)
+SIGNOFF_READ ?= $(FLOW_CONFIG)
+CONFIG       ?= signoff/$(FLOW_CONFIG).toml
+config_period = $(shell $(PYTHON) flow/config_period.py signoff/$(1).toml)
+FLOW_PERIOD_PS := $(call config_period,$(FLOW_CONFIG))
+READ_PERIOD_PS := $(call config_period,$(SIGNOFF_READ))
+ifeq ($(FLOW_PERIOD_PS),)
+$(error no core period for FLOW_CONFIG = $(FLOW_CONFIG): see the message above)
+endif
+ifeq ($(READ_PERIOD_PS),)
+$(error no core period for SIGNOFF_READ = $(SIGNOFF_READ): see the message above)
+endif
+export CORE_PERIOD_PS := $(FLOW_PERIOD_PS)
+READ_RUN := $(BUILD)/signoff/$(SIGNOFF_READ)
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null | head -1)
 
 DESIGN   ?= design.json
@@ -114,35 +138,35 @@ $(SETUP)/stamp: FORCE
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PLATFORM_DIR))
 
 $(STAMPS)/synth: $(SETUP)/setup.tcl FORCE
-	$(call stamp,tools/synth.tcl $(RTL) $(SDC) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(SYNTH_VERSION) LANES=$(LANES))
+	$(call stamp,tools/synth.tcl $(RTL) $(SDC) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(SYNTH_VERSION) LANES=$(LANES) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
 	$(call stamp,$(OUT)/1_synth.v $(SDC) $(FLOW_LIB) $(FLOORPLAN_TCL) $(SCAN_TCL) \
-	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
 	$(call stamp,$(OUT)/2_floorplan.odb $(SDC) $(FLOW_LIB) $(PLACE_TCL) $(PLACE_SOURCED) $(SCAN_TCL) \
-	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/cts: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(OUT)/3_place.odb $(SDC) $(FLOW_LIB) $(CTS_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	$(call stamp,$(OUT)/3_place.odb $(SDC) $(FLOW_LIB) $(CTS_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
-	$(call stamp,$(OUT)/4_cts.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	$(call stamp,$(OUT)/4_cts.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/route: $(OUT)/5_1_grt.odb FORCE
-	$(call stamp,$(OUT)/5_1_grt.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	$(call stamp,$(OUT)/5_1_grt.odb $(SDC) $(FLOW_LIB) $(ROUTE_TCL) $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/final: $(OUT)/5_2_route.odb FORCE
 	$(call stamp,$(OUT)/5_2_route.odb $(SDC) $(FLOW_LIB) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py \
-	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS))
+	  $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) threads=$(THREADS) period=$(FLOW_PERIOD_PS))
 
 # The ECO reads the routed database, the endpoints that the last sign-off
 # run timed under the targets, and that run's parasitics of both corners,
 # so it redoes when any of them changes. The targets are slack in ps; 0 is
 # sign-off's own bar. ECO_PADDING = 1 lets hold repair pad endpoints that
 # already meet its margin.
-ECO_SIGNOFF_DIR   ?= $(BUILD)/signoff/$(BLOCK)
+ECO_SIGNOFF_DIR   ?= $(READ_RUN)
 ECO_SPEF_DIR      ?= $(ECO_SIGNOFF_DIR)/parasitics
 ECO_SETUP_TARGET  ?= 0
 ECO_HOLD_TARGET   ?= 0
@@ -162,17 +186,18 @@ $(OUT)/eco_endpoints.tsv: FORCE
 $(STAMPS)/eco: $(OUT)/6_final.odb $(OUT)/eco_endpoints.tsv FORCE
 	$(call stamp,$(OUT)/6_final.odb $(OUT)/eco_endpoints.tsv $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef \
 	  $(SDC) $(FLOW_LIB) $(ECO_TCL) $(FINISH_TCL) flow/$(BLOCK)/gds_merge.py $(SETUP)/setup.tcl $(SETUP)/layer_rc.tcl,$(LAYOUT_VERSION) \
-	  threads=$(THREADS) $(ECO_SETTINGS))
+	  threads=$(THREADS) period=$(READ_PERIOD_PS) $(ECO_SETTINGS))
 
 $(STAMPS)/check-place: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(OUT)/3_place.odb $(SDC) flow/check_place.tcl $(FLOW_LIB) $(SETUP)/setup.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(OUT)/3_place.odb $(SDC) flow/check_place.tcl $(FLOW_LIB) $(SETUP)/setup.tcl,$(LAYOUT_VERSION) period=$(FLOW_PERIOD_PS))
 
 $(STAMPS)/equivalence: $(OUT)/3_place.v FORCE
 	$(call stamp,$(OUT)/3_place.v $(OUT)/1_synth.v $(RTL) flow/strip_ports.py tools/equivalence_job.py \
 	  $(SETUP)/setup.json,$(EQUIV_VERSION) LANES=$(LANES))
 
 $(STAMPS)/early: $(OUT)/3_place.def FORCE
-	$(call stamp,$(OUT)/3_place.def $(SDC) $(CONFIG) signoff/$(BLOCK).limits.toml $(DESIGN),$(SIGNOFF_VERSION))
+	$(call stamp,$(OUT)/3_place.def $(SDC) $(CONFIG) $(wildcard signoff/*.limits.toml) signoff/$(BLOCK).common.toml \
+	  $(DESIGN),$(SIGNOFF_VERSION))
 
 # ============================================================================
 # Stages
@@ -216,18 +241,18 @@ equivalence: $(OUT)/equivalence/pass
 early: $(OUT)/early.pass
 
 $(OUT)/early.pass: $(STAMPS)/early
-	signoff run $(CONFIG) -j $(THREADS) --early $(OUT)/3_place.def
+	env -u CORE_PERIOD_PS signoff run $(CONFIG) -j $(THREADS) --early $(OUT)/3_place.def
 	touch $@
 
 check-floorplan: $(OUT)/3_place.def
 	$(PYTHON) $(CHECK_FLOORPLAN) $(OUT)/3_place.def --setup $(SETUP)/setup.json --stage place
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
+	env -u CORE_PERIOD_PS signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # The patched bench on the patched RTL of a metal ECO
 bench-eco: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants
+	env -u CORE_PERIOD_PS signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants
 
 # The project's own checks of the routed layout, each run even when an
 # earlier one fails. stage-margins reads the sign-off report, so it comes
@@ -245,7 +270,7 @@ check-utilization: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/utilization.py --def $(FLOORPLAN_OUT)/2_floorplan.def --final $(OUT)/$(LAYOUT).def
 
 check-layer-rc: $(OUT)/$(LAYOUT).def
-	$(PYTHON) signoff/checks/layer_rc.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef \
+	CORE_PERIOD_PS=$(READ_PERIOD_PS) $(PYTHON) signoff/checks/layer_rc.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef \
 	  --fit $(CHECKS_DIR)/layer_rc_fit.tcl --logs $(CHECKS_DIR)
 
 check-scan-shift: $(OUT)/$(LAYOUT).def
@@ -255,7 +280,7 @@ check-spares: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/spares.py --def $(OUT)/$(LAYOUT).def --plan $(FLOORPLAN_OUT)/reports/spares_plan.tsv
 
 check-stage-margins:
-	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff build/signoff/$(BLOCK)/report.json
+	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff $(READ_RUN)/report.json
 
 checks: $(OUT)/$(LAYOUT).def
 	@passed=0; failed=0; failures=""; \
@@ -268,11 +293,21 @@ checks: $(OUT)/$(LAYOUT).def
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record. The
+# configurations' runs go side by side, THREADS cores each, into their own
+# folders, with their output in build/signoff/NAME.log; the last lines of
+# each are shown.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	pids=""; \
+	for name in $(CONFIGS); do \
+	  mkdir -p $(BUILD)/signoff; \
+	  env -u CORE_PERIOD_PS signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(CONFIGS); do echo "==== signoff $$name"; tail -3 $(BUILD)/signoff/$$name.log; done; \
 	$(MAKE) --no-print-directory check-stage-margins || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
@@ -323,19 +358,19 @@ signoff-eco: $(ECO_OUT)/7_metal.odb $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/design.jso
 	@status=0; \
 	$(MAKE) --no-print-directory metal-timing || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	env -u CORE_PERIOD_PS signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # Path tables of the closure record, from the last whole sign-off run
 RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
 closure-paths:
-	$(PYTHON) flow/reports/closure_paths.py --signoff build/signoff/$(BLOCK) --run "$(RUN)" --work $(OUT)/closure_paths
+	CORE_PERIOD_PS=$(READ_PERIOD_PS) $(PYTHON) flow/reports/closure_paths.py --signoff $(READ_RUN) --run "$(RUN)" --work $(OUT)/closure_paths
 
 # Worst port slacks of each interface, from the last whole sign-off run of
 # the base layout or of the ECO's
 boundary:
-	$(PYTHON) flow/reports/boundary.py --signoff build/signoff/$(BLOCK) --def $(OUT)/6_final.def \
+	CORE_PERIOD_PS=$(READ_PERIOD_PS) $(PYTHON) flow/reports/boundary.py --signoff $(READ_RUN) --def $(OUT)/6_final.def \
 	  --work $(OUT)/boundary --run "$(RUN)" --threads $(THREADS)
 
 boundary-eco:

@@ -27,8 +27,10 @@ set resets [get_ports {core_rst_n reg_rst_n}]
 
 # Both resets are asynchronous at the port and feed only the first stage of
 # their two-stage synchronizers, so the path is bounded to one core period
-# from the pin rather than timed against a clock edge.
-set_max_delay 909 -ignore_clock_latency -from $resets
+# of the configuration (CORE_PERIOD_PS, in both modes) from the pin rather
+# than timed against a clock edge.
+source constraints/tomcod_csi.period.sdc
+set_max_delay $core_period -ignore_clock_latency -from $resets
 
 # An asynchronous input has no hold relation to any clock edge, and the
 # synchronizer settles whatever the first stage samples.

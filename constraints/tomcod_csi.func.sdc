@@ -5,7 +5,12 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# The core period is the configuration's: each sign-off configuration sets
+# CORE_PERIOD_PS in its own mode tables (909 for the 1.1 GHz product, 833
+# for the 1.2 GHz grade), and the flow sets it from the configuration that
+# the layout is built for (common file).
+source constraints/tomcod_csi.period.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # The register clock is divided by two outside the block and arrives in
 # phase with the core clock on its own port.

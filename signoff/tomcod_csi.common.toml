@@ -1,8 +1,10 @@
 # ============================================================================
 # tomcod_csi.common.toml : macros, modes, scan and netlist allowances
 # ============================================================================
-# Included by the block's configuration and by its metal ECO's, which judge
-# the same design in the same modes.
+# Included by both configurations of the block (the 1.1 GHz product and the
+# 1.2 GHz grade) and by a metal ECO's, which judge the same design. The mode
+# tables stand in each configuration's own file, since they set the core
+# period and an included file cannot be overridden.
 
 # ============================================================================
 # Macros
@@ -23,17 +25,6 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 [[macro]]
 name  = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.sv"]
-
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/tomcod_csi.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tomcod_csi.shift.sdc"]
 
 # ============================================================================
 # Scan

@@ -1,5 +1,5 @@
 # ============================================================================
-# tomcod_csi.toml : sign-off configuration of the flat block
+# tomcod_csi.toml : sign-off configuration of the 1.1 GHz product
 # ============================================================================
 include = ["signoff/tomcod_csi.limits.toml", "signoff/tomcod_csi.power.toml", "signoff/tomcod_csi.common.toml"]
 design = "design.json"
@@ -13,3 +13,18 @@ layout = "6_final"
 synth = "$out/1_synth.v"
 def   = "$out/$layout.def"
 gds   = "$out/$layout.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+# The product's core_clk at 909 ps and reg_clk at 1,818 ps: the core period
+# in ps for the constraints (constraints/tomcod_csi.period.sdc)
+[[mode]]
+name = "func"
+sdc  = ["constraints/tomcod_csi.func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tomcod_csi.shift.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
