@@ -68,13 +68,13 @@ $(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb ;
 $(OUT)/6_final.def $(OUT)/6_final.gds: $(OUT)/6_final.odb ;
 
 $(OUT)/6_1_eco.odb: $(STAMPS)/eco
-	$(call run_logged,env $(STAGE_ENV) FLOW_STAGE=6_1_eco FLOW_INPUT=$(OUT)/6_final.odb FLOW_CLOCK_TREE=1 \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ENDPOINTS=$(OUT)/eco_endpoints.tsv $(ECO_SETTINGS) \
+	$(call run_logged,env $(STAGE_ENV) CORE_PERIOD_PS=$(READ_PERIOD_PS) FLOW_STAGE=6_1_eco FLOW_INPUT=$(OUT)/6_final.odb \
+	  FLOW_CLOCK_TREE=1 ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ENDPOINTS=$(OUT)/eco_endpoints.tsv $(ECO_SETTINGS) \
 	  FLOW_SCRIPTS="$(ECO_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(LOGS)/6_1_eco.log)
 
 eco-probe: $(OUT)/6_final.odb
 	@mkdir -p $(OUT)/eco_probe/$(PROBE)
-	$(call run_logged,env $(STAGE_ENV) FLOW_OUT=$(OUT)/eco_probe/$(PROBE) FLOW_STAGE=6_1_eco \
+	$(call run_logged,env $(STAGE_ENV) CORE_PERIOD_PS=$(READ_PERIOD_PS) FLOW_OUT=$(OUT)/eco_probe/$(PROBE) FLOW_STAGE=6_1_eco \
 	  FLOW_INPUT=$(OUT)/6_final.odb FLOW_CLOCK_TREE=1 ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PROBE=1 $(ECO_SETTINGS) \
 	  FLOW_SCRIPTS="$(ECO_TCL)" laypnr -threads $(THREADS) -exit flow/lib/stage.tcl,$(OUT)/eco_probe/$(PROBE)/6_1_eco.log)
 	@grep -E "^eco:|RSZ-00(32|46)" $(OUT)/eco_probe/$(PROBE)/6_1_eco.log

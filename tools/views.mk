@@ -43,11 +43,11 @@ $(STAMPS)/views-abstract: $(OUT)/$(LAYOUT).def FORCE
 
 $(STAMPS)/views-model-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).%.spef FORCE
 	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).$*.spef $(SDC) $(VIEW_SCRIPTS) flow/views/model.tcl tools/view_timing.tcl \
-	  flow/views/view_sdc.py $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $*)
+	  flow/views/view_sdc.py $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $* period=$(CORE_PERIOD_PS))
 
 $(STAMPS)/views-sdc-%: $(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).SS.spef FORCE
 	$(call stamp,$(OUT)/$(LAYOUT).def $(VIEWS)/$(BLOCK).SS.spef $(SDC) $(VIEW_SCRIPTS) flow/views/constraints.tcl \
-	  $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $*)
+	  $(SETUP)/setup.tcl $(SETUP)/stamp,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) $* period=$(CORE_PERIOD_PS))
 
 # ============================================================================
 # Views
