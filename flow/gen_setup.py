@@ -49,6 +49,15 @@ DONT_USE = [
      "barred by the platform's own list; x1 and x2 of each function remain"),
 ]
 
+# SLVT in repair: the placement, clock tree and global route repairs free
+# these for one threshold-swap pass on the endpoints that still miss the
+# stage's setup margin, and stop the stage above the cap.
+SLVT_CELLS = ("*_ASAP7_75t_SL",
+              "swapped in by repair only on paths that miss the stage's setup margin after LVT and RVT repair")
+SLVT_CAP = (20.0, "percent of the placed instances (taps, fill and macros aside) that the repairs may leave SLVT: "
+                  "the specification allows 28%, and the 8 points left (about 8,500 cells) hold the spare "
+                  "clusters' SLVT cells and room for a timing ECO")
+
 # Cells that the platform's own list bars and this set-up leaves free
 FREED = [
     ("*xp5_ASAP7_75t_* *xp67_ASAP7_75t_*",
@@ -339,6 +348,8 @@ def main():
     put("hold_cells", tcl_list(HOLD_CELLS[0][0].split()), HOLD_CELLS[0][1])
     put("delay_cells", tcl_list(DELAY_CELLS[0].split()), DELAY_CELLS[1])
     put("slew_margin", SLEW_MARGIN[0], SLEW_MARGIN[1])
+    put("slvt_cells", tcl_list(SLVT_CELLS[0].split()), SLVT_CELLS[1])
+    put("slvt_cap_pct", SLVT_CAP[0], SLVT_CAP[1])
     put("tie_high", tcl_list(TIE_HIGH[:2]), TIE_HIGH[2])
     put("tie_low", tcl_list(TIE_LOW[:2]), TIE_LOW[2])
     put("tap_cell", TAP_CELL[0], TAP_CELL[1])

@@ -32,14 +32,56 @@ proc flow_set_technology {} {
   set_dont_use $::setup(delay_cells)
 }
 
+# Electrical and setup repair on LVT and RVT, then SLVT swaps on what still
+# misses, then hold repair last, so that no swap goes without a hold check.
 proc flow_repair {setup_margin {hold_margin ""}} {
   repair_design -slew_margin $::setup(slew_margin)
   repair_timing -setup -setup_margin $setup_margin
+  flow_repair_slvt $setup_margin
   if {$hold_margin ne ""} {
     unset_dont_use $::setup(delay_cells)
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $::setup(delay_cells)
   }
+}
+
+# SLVT swaps on the endpoints that miss the setup margin after LVT and RVT
+# repair, one threshold-swap pass with SLVT freed; the stage stops when the
+# SLVT cells pass the set-up's cap.
+proc flow_repair_slvt {setup_margin} {
+  set worst [sta::worst_slack -max]
+  if {$worst >= $setup_margin} {
+    puts [format "slvt: worst setup %.1f ps meets the margin of %s ps, no swap" $worst $setup_margin]
+  } else {
+    unset_dont_use $::setup(slvt_cells)
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+    set_dont_use $::setup(slvt_cells)
+  }
+  lassign [flow_slvt_count] slvt cells
+  set share [expr {100.0 * $slvt / max($cells, 1)}]
+  puts [format "slvt: %d SLVT of %d instances (%.2f%%, cap %s%%), worst setup %.1f ps" \
+    $slvt $cells $share $::setup(slvt_cap_pct) [sta::worst_slack -max]]
+  if {$share > $::setup(slvt_cap_pct)} {
+    error [format "slvt: %.2f%% SLVT is over the cap of %s%%" $share $::setup(slvt_cap_pct)]
+  }
+}
+
+# SLVT and all placed instances, taps, fill, decap and macros aside
+proc flow_slvt_count {} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
 }
 
 # Needs the tracks of the floorplan.

@@ -34,11 +34,10 @@ if {$::flow(stage) eq "5_1_grt"} {
   # ==========================================================================
   # Repair on the global routes
   # ==========================================================================
+  # Electrical, setup and SLVT repair, and hold repair last, so that every
+  # cell that setup repair sized or swapped gets its hold checked.
   global_route -start_incremental
   flow_repair {*}$::setup(margin,grt)
-  # Hold repair sizes cells where that takes setup slack; setup is
-  # repaired once more to the stage's margin afterwards.
-  repair_timing -setup -setup_margin [lindex $::setup(margin,grt) 0]
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repaired.rpt
