@@ -349,8 +349,36 @@ foreach entry $macro_clocks {
   }
   $buffer_input disconnect
   $buffer_input connect $best_net
-  puts [format "clock: %s clocked from %s, %.1f ps from the mean arrival" \
-    [$inst getName] [$best_net getName] $best_error]
+
+  # Size of the buffer, kept where the pin comes nearest the mean arrival.
+  # A whole level of the tree is some 30 ps, and the pins of release 2.0
+  # stayed up to 25 ps late with the smallest buffer alone.
+  set buffer [$buffer_input getInst]
+  estimate_parasitics -placement
+  set best_master [$buffer getMaster]
+  set best_error [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - $core_mean)}]
+  foreach master $size_choices {
+    if {$master eq [$buffer getMaster]} {
+      continue
+    }
+    set kept [$buffer getMaster]
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - $core_mean)}]
+    if {$error < $best_error - 0.05} {
+      set best_error $error
+      set best_master $master
+    } else {
+      $buffer swapMaster $kept
+    }
+  }
+  if {$best_master ne [$buffer getMaster]} {
+    $buffer swapMaster $best_master
+  }
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+  puts [format "clock: %s clocked from %s by %s, %+.1f ps from the mean arrival" \
+    [$inst getName] [$best_net getName] [$best_master getName] [expr {$arrival - $core_mean}]]
 }
 estimate_parasitics -placement
 assign_ndr -ndr $clock_ndr -all_clocks
