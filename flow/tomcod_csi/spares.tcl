@@ -17,41 +17,60 @@ file mkdir $reports_dir
 # ============================================================================
 # Cluster
 # ============================================================================
-# One cluster is two abutted rows, about 5.5 x 0.54 um. Each entry is
+# One cluster is three abutted rows, about 5.5 x 0.81 um. Each entry is
 # {role master row}; instances are named spare_<cluster>_<role>, which is
 # how the ECO stage and the check find them. Roles: the gates of a compare
 # or a saturation (NAND, NOR, AOI/OAI, XOR/XNOR), a two-way select (AO22
 # with an inverter on its select), three scan flops of the design's own
 # types (a field with an enable takes the select as a hold loop, or the
 # clock gate), a clock gate, and buffers and inverters of two drives.
+#
+# The roles named *slvt* repeat a compare and select kit and two flops in
+# SLVT at x1 drive or more, because a metal change cannot change a
+# threshold and a change in LVT xp5 gates that closes at 909 ps misses at
+# 833 ps. The spare check finds them by that name. Their inverter and
+# buffer fill the end of row 0, and the rest take row 2.
 set spare_cells {
-  {flop_a  SDFHx1_ASAP7_75t_R   0}
-  {flop_b  SDFHx1_ASAP7_75t_R   0}
-  {icg     ICGx1_ASAP7_75t_L    0}
-  {tie_lo  TIELOx1_ASAP7_75t_L  0}
-  {nand_a  NAND2xp5_ASAP7_75t_L 0}
-  {nand_b  NAND2xp5_ASAP7_75t_L 0}
-  {nor_a   NOR2xp67_ASAP7_75t_L 0}
-  {nor_b   NOR2xp67_ASAP7_75t_L 0}
-  {flop_c  SDFHx2_ASAP7_75t_L   1}
-  {xor     XOR2xp5_ASAP7_75t_L  1}
-  {xnor    XNOR2xp5_ASAP7_75t_L 1}
-  {sel     AO22x1_ASAP7_75t_L   1}
-  {aoi21   AOI21xp5_ASAP7_75t_L 1}
-  {oai21   OAI21xp5_ASAP7_75t_L 1}
-  {aoi22   AOI22xp5_ASAP7_75t_L 1}
-  {oai22   OAI22xp5_ASAP7_75t_L 1}
-  {inv_a   INVx1_ASAP7_75t_L    1}
-  {inv_b   INVx1_ASAP7_75t_L    1}
-  {inv_x4  INVx4_ASAP7_75t_L    1}
-  {buf_x2  BUFx2_ASAP7_75t_L    1}
-  {buf_x4  BUFx4_ASAP7_75t_L    1}
-  {tie_hi  TIEHIx1_ASAP7_75t_L  1}
+  {flop_a      SDFHx1_ASAP7_75t_R   0}
+  {flop_b      SDFHx1_ASAP7_75t_R   0}
+  {icg         ICGx1_ASAP7_75t_L    0}
+  {tie_lo      TIELOx1_ASAP7_75t_L  0}
+  {nand_a      NAND2xp5_ASAP7_75t_L 0}
+  {nand_b      NAND2xp5_ASAP7_75t_L 0}
+  {nor_a       NOR2xp67_ASAP7_75t_L 0}
+  {nor_b       NOR2xp67_ASAP7_75t_L 0}
+  {flop_c      SDFHx2_ASAP7_75t_L   1}
+  {xor         XOR2xp5_ASAP7_75t_L  1}
+  {xnor        XNOR2xp5_ASAP7_75t_L 1}
+  {sel         AO22x1_ASAP7_75t_L   1}
+  {aoi21       AOI21xp5_ASAP7_75t_L 1}
+  {oai21       OAI21xp5_ASAP7_75t_L 1}
+  {aoi22       AOI22xp5_ASAP7_75t_L 1}
+  {oai22       OAI22xp5_ASAP7_75t_L 1}
+  {inv_a       INVx1_ASAP7_75t_L    1}
+  {inv_b       INVx1_ASAP7_75t_L    1}
+  {inv_x4      INVx4_ASAP7_75t_L    1}
+  {buf_x2      BUFx2_ASAP7_75t_L    1}
+  {buf_x4      BUFx4_ASAP7_75t_L    1}
+  {tie_hi      TIEHIx1_ASAP7_75t_L  1}
+  {inv_slvt    INVx2_ASAP7_75t_SL   0}
+  {buf_slvt    BUFx2_ASAP7_75t_SL   0}
+  {nand_slvt   NAND2x1_ASAP7_75t_SL 2}
+  {nor_slvt    NOR2x1_ASAP7_75t_SL  2}
+  {aoi21_slvt  AOI21x1_ASAP7_75t_SL 2}
+  {oai21_slvt  OAI21x1_ASAP7_75t_SL 2}
+  {xor_slvt    XOR2x1_ASAP7_75t_SL  2}
+  {sel_slvt    AO22x1_ASAP7_75t_SL  2}
+  {flop_slvt_a SDFHx1_ASAP7_75t_SL  2}
+  {flop_slvt_b SDFHx1_ASAP7_75t_SL  2}
 }
 
 # Inputs of these roles go to the cluster's tie-high cell, all others to
 # its tie-low cell, so that each tie cell drives about half the inputs.
-set tie_high_roles {nand_a nand_b aoi21 aoi22 sel xor buf_x2 buf_x4}
+set tie_high_roles {
+  nand_a nand_b aoi21 aoi22 sel xor buf_x2 buf_x4
+  nand_slvt aoi21_slvt sel_slvt xor_slvt buf_slvt
+}
 
 # Flops hang on the core_clk net, so the tree builder balances them with
 # the design's registers and a metal change that uses one needs no change
@@ -68,8 +87,9 @@ set plan_bound 26.0
 # ============================================================================
 # Sites
 # ============================================================================
+set cluster_rows [expr {[tcl::mathfunc::max {*}[lmap entry $spare_cells {lindex $entry 2}]] + 1}]
 set masters {}
-set row_width {0 0}
+set row_width [lrepeat $cluster_rows 0]
 foreach entry $spare_cells {
   lassign $entry role name row
   set master [[ord::get_db] findMaster $name]
@@ -79,7 +99,7 @@ foreach entry $spare_cells {
   dict set masters $role $master
   lset row_width $row [expr {[lindex $row_width $row] + [$master getWidth]}]
 }
-set cluster_w [expr {max([lindex $row_width 0], [lindex $row_width 1])}]
+set cluster_w [tcl::mathfunc::max {*}$row_width]
 
 set first_row [lindex [$block getRows] 0]
 set site_w [[$first_row getSite] getWidth]
@@ -133,41 +153,56 @@ proc free_spans {y} {
   return $spans
 }
 
-# Lowest-cost legal place for a cluster whose centre is wanted at (tx, ty):
-# two rows y and y + row_h, an x on the site grid where both are free.
-set row_ys [lsort -integer [dict keys $segments]]
-proc find_place {tx ty} {
-  upvar #0 row_ys row_ys row_h row_h cluster_w cluster_w site_w site_w
-  set best ""
-  set best_cost ""
-  foreach y $row_ys {
-    set dy [expr {abs($y + $row_h - $ty)}]
-    if {$best_cost ne "" && $dy >= $best_cost} {
-      continue
-    }
-    set upper [free_spans [expr {$y + $row_h}]]
-    if {$upper eq ""} {
-      continue
-    }
-    foreach lower [free_spans $y] {
+# Free spans of the rows y and above that all cluster_rows rows share, on
+# the site grid of the row at y
+proc shared_spans {y} {
+  upvar #0 cluster_rows cluster_rows row_h row_h
+  set spans [free_spans $y]
+  for {set k 1} {$k < $cluster_rows && $spans ne ""} {incr k} {
+    set upper [free_spans [expr {$y + $k * $row_h}]]
+    set shared {}
+    foreach lower $spans {
       lassign $lower l0 l1 origin
       foreach span $upper {
         lassign $span u0 u1
         set a [expr {max($l0, $u0)}]
         set b [expr {min($l1, $u1)}]
-        # first site at or after a, on the row's site grid
-        set a [expr {$origin + int(ceil(($a - $origin) / double($site_w))) * $site_w}]
-        if {$b - $a < $cluster_w} {
-          continue
+        if {$a < $b} {
+          lappend shared [list $a $b $origin]
         }
-        set x [expr {round(($tx - $cluster_w / 2.0 - $origin) / double($site_w)) * $site_w + $origin}]
-        set x [expr {min(max($x, $a), $b - $cluster_w)}]
-        set x [expr {$a + (($x - $a) / $site_w) * $site_w}]
-        set cost [expr {$dy + abs($x + $cluster_w / 2.0 - $tx)}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best_cost $cost
-          set best [list $x $y]
-        }
+      }
+    }
+    set spans $shared
+  }
+  return $spans
+}
+
+# Lowest-cost legal place for a cluster whose centre is wanted at (tx, ty):
+# cluster_rows rows from y up, an x on the site grid where all are free.
+set row_ys [lsort -integer [dict keys $segments]]
+proc find_place {tx ty} {
+  upvar #0 row_ys row_ys row_h row_h cluster_w cluster_w site_w site_w cluster_rows cluster_rows
+  set best ""
+  set best_cost ""
+  foreach y $row_ys {
+    set dy [expr {abs($y + $cluster_rows * $row_h / 2 - $ty)}]
+    if {$best_cost ne "" && $dy >= $best_cost} {
+      continue
+    }
+    foreach span [shared_spans $y] {
+      lassign $span a b origin
+      # first site at or after a, on the row's site grid
+      set a [expr {$origin + int(ceil(($a - $origin) / double($site_w))) * $site_w}]
+      if {$b - $a < $cluster_w} {
+        continue
+      }
+      set x [expr {round(($tx - $cluster_w / 2.0 - $origin) / double($site_w)) * $site_w + $origin}]
+      set x [expr {min(max($x, $a), $b - $cluster_w)}]
+      set x [expr {$a + (($x - $a) / $site_w) * $site_w}]
+      set cost [expr {$dy + abs($x + $cluster_w / 2.0 - $tx)}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $x $y]
       }
     }
   }
@@ -179,7 +214,7 @@ proc find_place {tx ty} {
 # ============================================================================
 # A staggered grid: points (i, j) with i + j even, pitch plan_pitch, so that
 # a point of the open core is at most plan_pitch (Manhattan) from one. A
-# point that falls on a macro goes to the nearest free pair of rows.
+# point that falls on a macro goes to the nearest free rows.
 set core [$block getCoreArea]
 set cx0 [$core xMin]
 set cy0 [$core yMin]
@@ -196,17 +231,17 @@ set cluster_places {}
 set cluster_centres {}
 proc add_cluster {tx ty} {
   upvar #0 cluster_places cluster_places cluster_centres cluster_centres occupied occupied \
-    cluster_w cluster_w row_h row_h
+    cluster_w cluster_w row_h row_h cluster_rows cluster_rows
   set place [find_place $tx $ty]
   if {$place eq ""} {
-    error "spares: no free pair of rows for a cluster near ($tx, $ty)"
+    error "spares: no $cluster_rows free rows for a cluster near ($tx, $ty)"
   }
   lassign $place x y
-  foreach row_y [list $y [expr {$y + $row_h}]] {
-    dict lappend occupied $row_y [list $x [expr {$x + $cluster_w}]]
+  for {set k 0} {$k < $cluster_rows} {incr k} {
+    dict lappend occupied [expr {$y + $k * $row_h}] [list $x [expr {$x + $cluster_w}]]
   }
   lappend cluster_places $place
-  lappend cluster_centres [list [expr {$x + $cluster_w / 2}] [expr {$y + $row_h}]]
+  lappend cluster_centres [list [expr {$x + $cluster_w / 2}] [expr {$y + $cluster_rows * $row_h / 2}]]
 }
 
 for {set j 0} {$j < $ny} {incr j} {
@@ -284,7 +319,7 @@ foreach place $order {
   set prefix [format "spare_%02d" $cluster]
   set lo [odb::dbNet_create $block ${prefix}_lo]
   set hi [odb::dbNet_create $block ${prefix}_hi]
-  set cursor [list $x $x]
+  set cursor [lrepeat $cluster_rows $x]
   foreach entry $spare_cells {
     lassign $entry role name row
     set master [dict get $masters $role]

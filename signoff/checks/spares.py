@@ -9,10 +9,11 @@
 # and fails when a planned spare is missing, moved, turned or resized, when
 # the clusters or the rows of the plans differ in their mix, when a
 # standard cell lies more than 30 um (Manhattan, centre to centre) from the
-# nearest complete cluster, or when a reg_clk register lies more than
-# 30 um from the nearest spare flop on a reg_clk leaf. It prints the spares
-# by type, with those that a metal change has taken (an output on a net
-# other than its cluster's tie nets) and those left.
+# nearest complete cluster, from the SLVT gates of the nearest one or from
+# the nearest SLVT spare flop on a core_clk leaf, or when a reg_clk register
+# lies more than 30 um from the nearest spare flop on a reg_clk leaf. It
+# prints the spares by type, with those that a metal change has taken (an
+# output on a net other than its cluster's tie nets) and those left.
 import argparse
 import re
 from collections import Counter
@@ -28,6 +29,9 @@ PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "QN", "GCLK"}
 TIE_NET = re.compile(r"^spare_\d+_(hi|lo)$")
 REG_CLOCK = "reg_clk"
+CORE_CLOCK = "core_clk"
+SLVT_ROLE = re.compile(r"^spare_\d+_\w*slvt")
+SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
 
 # Cells of the kit by name: edge-triggered flops and latches (all clocked
 # on CLK), and the cells that a clock passes through on its way to a pin.
@@ -208,9 +212,20 @@ def main():
     problems += [f"reg_clk row of {cluster} has no cluster in the plan" for cluster in sorted(reg_mixes)
                  if cluster not in mixes]
 
+    # The SLVT spares are the roles named *slvt*, and each is an SLVT cell.
+    slvt_plan = {instance: entry for instance, entry in plan.items() if SLVT_ROLE.match(instance)}
+    problems += [f"{instance} is planned as {master}, not an SLVT cell"
+                 for instance, (_cluster, master, *_rest) in sorted(slvt_plan.items())
+                 if not SLVT_MASTER.search(master)]
+    if not any(not FLOP.match(entry[1]) for entry in slvt_plan.values()):
+        problems.append("the plan holds no SLVT spare gate")
+    if not any(FLOP.match(entry[1]) for entry in slvt_plan.values()):
+        problems.append("the plan holds no SLVT spare flop")
+
     # Each planned spare stands where the plan put it, as planned. A cluster
     # is complete while its own cells do, whatever its reg_clk row.
     complete = {cluster: True for cluster in mixes}
+    misplaced = set()
     for instance, (cluster, master, x, y, orient) in sorted(list(plan.items()) + list(reg_plan.items())):
         found = components.get(instance)
         if found is None:
@@ -223,6 +238,7 @@ def main():
             problems.append(f"{instance} is turned {found[3]}, planned {orient}")
         else:
             continue
+        misplaced.add(instance)
         if instance in plan:
             complete[cluster] = False
     extra = sorted(name for name in components if name.startswith(PREFIX) and name not in plan
@@ -241,8 +257,20 @@ def main():
         box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)]
     centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes.values()]
 
-    # Distance of every standard cell to its nearest complete cluster
-    worst, worst_cell, cells = -1.0, "", 0
+    # Centres of the SLVT gates of each complete cluster, as one set
+    slvt_boxes = {}
+    for instance, (cluster, master, x, y, _orient) in slvt_plan.items():
+        if not complete[cluster] or FLOP.match(master) or not SLVT_MASTER.search(master):
+            continue
+        width, height, _kind = sizes[master]
+        box = slvt_boxes.setdefault(cluster, [x, y, x + width, y + height])
+        box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)]
+    slvt_centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in slvt_boxes.values()]
+
+    # Distance of every standard cell to its nearest complete cluster, and
+    # to the SLVT gates of its nearest one
+    worst, worst_cell, cells = -1.0, "", []
+    slvt_worst, slvt_worst_cell = -1.0, ""
     for name, (master, x, y, _orient) in components.items():
         if name.startswith(PREFIX) or PHYSICAL_ONLY.match(master):
             continue
@@ -250,12 +278,15 @@ def main():
             fail(NAME, f"{args.def_file}: no LEF for {master} ({name})")
         if sizes[master][2] == "BLOCK":
             continue
-        cells += 1
         cx, cy = centre(sizes, master, x, y)
+        cells.append((name, cx, cy))
         distance = min((abs(cx - px) + abs(cy - py) for px, py in centres), default=float("inf"))
         if distance > worst:
             worst, worst_cell = distance, name
-    if cells == 0:
+        distance = min((abs(cx - px) + abs(cy - py) for px, py in slvt_centres), default=float("inf"))
+        if distance > slvt_worst:
+            slvt_worst, slvt_worst_cell = distance, name
+    if not cells:
         fail(NAME, f"{args.def_file} has no standard cell")
 
     # reg_clk reach. A register is a flop whose CLK traces back to port
@@ -275,6 +306,7 @@ def main():
             if pin in outputs.get(components[instance][0], ()):
                 drivers[net] = (instance, pin)
     registers, latches, reg_spares, spares_elsewhere = [], 0, [], []
+    slvt_flops, slvt_flops_elsewhere = [], []
     for name, (master, x, y, _orient) in components.items():
         if not (FLOP.match(master) or LATCH.match(master)):
             continue
@@ -282,11 +314,20 @@ def main():
         if name.startswith(PREFIX):
             if not FLOP.match(master):
                 continue
-            if clock_net and clock_port(clock_net, drivers, pin_nets, components, False) == REG_CLOCK:
+            leaf = clock_net and clock_port(clock_net, drivers, pin_nets, components, False)
+            if leaf == REG_CLOCK:
                 reg_spares.append((name, *centre(sizes, master, x, y)))
             elif name in reg_plan:
                 root = clock_net and clock_port(clock_net, drivers, pin_nets, components, True)
                 spares_elsewhere.append(f"{name} ({root or 'not a clock'})")
+            # An SLVT spare flop counts where it stands as planned, in SLVT,
+            # with its CLK on a free-running core_clk leaf.
+            if name in slvt_plan and name not in misplaced and SLVT_MASTER.search(master):
+                if leaf == CORE_CLOCK:
+                    slvt_flops.append((name, *centre(sizes, master, x, y)))
+                else:
+                    root = clock_net and clock_port(clock_net, drivers, pin_nets, components, True)
+                    slvt_flops_elsewhere.append(f"{name} ({root or 'not a clock'})")
         elif clock_net and clock_port(clock_net, drivers, pin_nets, components, True) == REG_CLOCK:
             if LATCH.match(master):
                 latches += 1
@@ -301,6 +342,14 @@ def main():
         if distance > reg_worst:
             reg_worst, reg_worst_register, reg_worst_spare = distance, name, spare
 
+    # Distance of every standard cell to its nearest SLVT spare flop
+    flop_worst, flop_worst_cell, flop_worst_spare = -1.0, "", ""
+    for name, cx, cy in cells:
+        distance, spare = min(((abs(cx - sx) + abs(cy - sy), spare) for spare, sx, sy in slvt_flops),
+                              default=(float("inf"), "none"))
+        if distance > flop_worst:
+            flop_worst, flop_worst_cell, flop_worst_spare = distance, name, spare
+
     counts = Counter(components[name][0] for name in components if name.startswith(PREFIX))
     used = used_spares(nets)
     used_counts = Counter(components[name][0] for name in used if name in components)
@@ -311,7 +360,13 @@ def main():
         print(f"  {master:24} {count:6d} {used_counts[master]:5d} {count - used_counts[master]:5d}")
     for name in sorted(used):
         print(f"  used: {name}")
-    print(f"{NAME}: {cells} standard cells, farthest {worst:.1f} um from a complete cluster ({worst_cell})")
+    print(f"{NAME}: {len(cells)} standard cells, farthest {worst:.1f} um from a complete cluster ({worst_cell})")
+    print(f"{NAME}: {len(slvt_boxes)} complete clusters with SLVT gates, farthest standard cell {slvt_worst:.1f} um "
+          f"from their SLVT gates ({slvt_worst_cell})")
+    print(f"{NAME}: {len(slvt_flops)} SLVT spare flops on {CORE_CLOCK} leaves, farthest standard cell "
+          f"{flop_worst:.1f} um from one ({flop_worst_cell} to {flop_worst_spare})")
+    for name in slvt_flops_elsewhere:
+        print(f"  not on a {CORE_CLOCK} leaf: {name}")
     print(f"{NAME}: {len(registers)} flops on {REG_CLOCK} ({latches} lockup latches not counted), "
           f"{len(reg_spares)} spare flops on {REG_CLOCK} leaves, farthest register {reg_worst:.1f} um "
           f"from one ({reg_worst_register} to {reg_worst_spare})")
@@ -319,6 +374,12 @@ def main():
         print(f"  not on a {REG_CLOCK} leaf: {name}")
     if worst > LIMIT_UM:
         problems.append(f"{worst_cell} is {worst:.1f} um from the nearest complete cluster, over {LIMIT_UM:.0f} um")
+    if slvt_worst > LIMIT_UM:
+        problems.append(f"{slvt_worst_cell} is {slvt_worst:.1f} um from the SLVT gates of the nearest complete "
+                        f"cluster, over {LIMIT_UM:.0f} um")
+    if flop_worst > LIMIT_UM:
+        problems.append(f"{flop_worst_cell} is {flop_worst:.1f} um from the nearest SLVT spare flop on a "
+                        f"{CORE_CLOCK} leaf ({flop_worst_spare}), over {LIMIT_UM:.0f} um")
     if reg_worst > LIMIT_UM:
         problems.append(f"{reg_worst_register} is {reg_worst:.1f} um from the nearest spare flop on a "
                         f"{REG_CLOCK} leaf ({reg_worst_spare}), over {LIMIT_UM:.0f} um")
@@ -328,7 +389,8 @@ def main():
         print(f"  ... and {len(problems) - 20} more")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict} {NAME}: {len(boxes)} of {len(mixes)} clusters complete, farthest cell {worst:.1f} um, "
-          f"{REG_CLOCK} reach {reg_worst:.1f} um (limits {LIMIT_UM:.0f} um), {len(problems)} problems")
+          f"SLVT gates {slvt_worst:.1f} um, SLVT flops {flop_worst:.1f} um, {REG_CLOCK} reach {reg_worst:.1f} um "
+          f"(limits {LIMIT_UM:.0f} um), {len(problems)} problems")
     raise SystemExit(1 if problems else 0)
 
 
