@@ -478,65 +478,83 @@ cannot hold, becomes a setup check in the models.
 9.1 Spare Cells
 ---------------
 
-The base layers hold 63 spare-cell clusters, so that a functional change
+The base layers hold 58 spare-cell clusters, so that a functional change
 after the base layers are fixed can be made in metal only. The floorplan
 stage places them (``flow/tomcod_csi/spares.tcl``) after the taps and the
 supply grid and before any logic, on legal sites, LOCKED, so that placement,
 repair and legalization work around them. Each cluster is one set of the
-cells in the following table, in two abutted rows of 5.508 x 0.54 um. The
-clusters nearest the ``reg_clk`` registers carry a third row of flops on
+cells in the following table, in three abutted rows of 5.508 x 0.81 um. The
+clusters nearest the ``reg_clk`` registers carry a fourth row of flops on
 that clock's tree, described under "Register clock rows" below. No cell of
-the clusters is used in release 2.0; the spare-cell check counts those
+the clusters is used in the base layers. The spare-cell check counts those
 used and left on any layout.
+
+The first 22 cells of a cluster are LVT and RVT, as in release 2.0. The
+other ten are SLVT of x1 drive or more, because a metal change cannot
+change a threshold. Release 1.2's change through LVT xp5 spares closed at
++64.5 ps at 909 ps and would miss by about 11.5 ps at 833 ps. The SLVT cells
+count in the SLVT share of the specification (580 of about 104,000
+instances, 0.56% on the placed layout of run spares 3.0).
 
 =====================  =====  ======  ==================================================
 Cell                   Each   Total   Use
 =====================  =====  ======  ==================================================
-NAND2xp5_ASAP7_75t_L   2      126     Compare and saturation terms
-NOR2xp67_ASAP7_75t_L   2      126     Compare and saturation terms
-AOI21xp5_ASAP7_75t_L   1      63      Compound gates of a compare or a next-state term
-OAI21xp5_ASAP7_75t_L   1      63
-AOI22xp5_ASAP7_75t_L   1      63
-OAI22xp5_ASAP7_75t_L   1      63
-XOR2xp5_ASAP7_75t_L    1      63      Equality compare, parity, an increment's sum bit
-XNOR2xp5_ASAP7_75t_L   1      63
-AO22x1_ASAP7_75t_L     1      63      Two-way select (with an inverter on its select)
-INVx1_ASAP7_75t_L      2      126     Select inversion, polarity
-INVx4_ASAP7_75t_L      1      63      Inverter of the higher drive
-BUFx2_ASAP7_75t_L      1      63      Buffers of two drives, for timing
-BUFx4_ASAP7_75t_L      1      63
-SDFHx1_ASAP7_75t_R     2      126     Register bits, the design's most used flop
-SDFHx2_ASAP7_75t_L     1      63      Register bit of the higher drive
-ICGx1_ASAP7_75t_L      1      63      Clock gate of a new register field
-TIEHIx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
-TIELOx1_ASAP7_75t_L    1      63      Tie of the cluster's inputs
-Total                  22     1,386   177.3 um2
+NAND2xp5_ASAP7_75t_L   2      116     Compare and saturation terms
+NOR2xp67_ASAP7_75t_L   2      116     Compare and saturation terms
+AOI21xp5_ASAP7_75t_L   1      58      Compound gates of a compare or a next-state term
+OAI21xp5_ASAP7_75t_L   1      58
+AOI22xp5_ASAP7_75t_L   1      58
+OAI22xp5_ASAP7_75t_L   1      58
+XOR2xp5_ASAP7_75t_L    1      58      Equality compare, parity, an increment's sum bit
+XNOR2xp5_ASAP7_75t_L   1      58
+AO22x1_ASAP7_75t_L     1      58      Two-way select (with an inverter on its select)
+INVx1_ASAP7_75t_L      2      116     Select inversion, polarity
+INVx4_ASAP7_75t_L      1      58      Inverter of the higher drive
+BUFx2_ASAP7_75t_L      1      58      Buffers of two drives, for timing
+BUFx4_ASAP7_75t_L      1      58
+SDFHx1_ASAP7_75t_R     2      116     Register bits, the design's most used flop
+SDFHx2_ASAP7_75t_L     1      58      Register bit of the higher drive
+ICGx1_ASAP7_75t_L      1      58      Clock gate of a new register field
+TIEHIx1_ASAP7_75t_L    1      58      Tie of the cluster's inputs
+TIELOx1_ASAP7_75t_L    1      58      Tie of the cluster's inputs
+NAND2x1_ASAP7_75t_SL   1      58      SLVT compare terms
+NOR2x1_ASAP7_75t_SL    1      58
+AOI21x1_ASAP7_75t_SL   1      58      SLVT compound gates
+OAI21x1_ASAP7_75t_SL   1      58
+XOR2x1_ASAP7_75t_SL    1      58      SLVT equality compare or sum bit
+AO22x1_ASAP7_75t_SL    1      58      SLVT two-way select
+INVx2_ASAP7_75t_SL     1      58      SLVT select inversion, polarity
+BUFx2_ASAP7_75t_SL     1      58      SLVT buffer
+SDFHx1_ASAP7_75t_SL    2      116     SLVT register bits on ``core_clk``
+Total                  32     1,856   254.5 um2, of which SLVT 10 cells, 580 and 91.3 um2
 =====================  =====  ======  ==================================================
 
 Placement. The clusters stand on a staggered grid of 26 um pitch (points
 where i + j is even), which leaves no point of the open core more than
 26 um from a grid point. A grid point that falls on a macro moves to the
-nearest free pair of rows. The stage then samples every fourth row every
+nearest three free rows. The stage then samples every fourth row every
 1 um and adds a cluster at the farthest sample until none is over 26 um:
-39 clusters stand on the grid and 24 were added, mostly along the north and
-south core edges, where the staggered grid leaves its corners. The 4 um
-under the check's 30 um leaves room for a cell's size and legal placement.
-By region, 17 clusters stand west of covariance store A (ingest and the west
-part of projection), 7 in the covariance channel, 4 north and south of the
-beam banks and 35 east of the banks (the lanes and select); 10 stand along
-the south edge beside the registers.
+39 clusters stand on the grid and 19 were added (24 with release 2.0's
+two-row clusters), where the staggered grid leaves its corners at the core
+edges and the macros. The 4 um under the check's 30 um leaves room for a
+cell's size and legal placement. By region, 17 clusters stand west of
+covariance store A (ingest and the west part of projection), 7 in the
+covariance channel, 4 north and south of the beam banks and 30 east of the
+banks (the lanes and select); 10 stand along the south edge beside the
+registers. The SLVT gates and flops fill row 2 and the east end of row 0,
+so the cluster keeps release 2.0's width.
 
 Connections. Each cluster's inputs go to its own two tie cells, about half
-to each (the NAND, AOI and AO22 gates, XOR and buffers to the tie-high
-cell, the rest to the tie-low cell), and every output is unloaded. The tie
-nets and every spare but the flops are dont_touch, so repair does not
-buffer, resize or remove them. The flops have D, SE and SI tied low and QN
-free.
+to each (the NAND, AOI and AO22 gates, XOR and buffers of both thresholds to
+the tie-high cell, the rest to the tie-low cell), and every output is
+unloaded. The tie nets and every spare but the flops are dont_touch, so
+repair does not buffer, resize or remove them. The flops have D, SE and SI
+tied low and QN free.
 
 - Clock: the clusters' own flops hang on ``core_clk``'s tree in the base
   layers, as sinks that the tree builder balances with the design's
   registers, so that a metal change that uses one changes no tree. The
-  cost is 189 more sinks on a tree of about 16,700. A register field of
+  cost is 290 more sinks on a tree of about 16,700. A register field of
   ``reg_clk`` takes the flops of a register clock row instead. The clock
   gate's CLK is tied low: using it means routing its GCLK to the flops
   that it gates, which changes the tree anyway.
@@ -548,17 +566,19 @@ free.
 - Names: every spare is ``spare_NN_ROLE``, with NN the cluster (numbered
   from the south-west, row by row) and ROLE one of nand_a, nand_b, nor_a,
   nor_b, aoi21, oai21, aoi22, oai22, xor, xnor, sel, inv_a, inv_b, inv_x4,
-  buf_x2, buf_x4, flop_a, flop_b, flop_c, icg, tie_hi and tie_lo, or
-  reg_flop_a to reg_flop_d in a register clock row. The tie nets are
+  buf_x2, buf_x4, flop_a, flop_b, flop_c, icg, tie_hi and tie_lo, the SLVT
+  roles nand_slvt, nor_slvt, aoi21_slvt, oai21_slvt, xor_slvt, sel_slvt,
+  inv_slvt, buf_slvt, flop_slvt_a and flop_slvt_b, or reg_flop_a to
+  reg_flop_d in a register clock row. The tie nets are
   ``spare_NN_hi`` and ``spare_NN_lo``. The floorplan stage writes the
   clusters' plan to ``build/tomcod_csi/reports/spares_plan.tsv`` and the
   placement stage the rows' plan to ``spares_reg_plan.tsv`` beside it, in
   the same columns. A change reads both to find the nearest free spares.
 
 Register clock rows. The clusters that serve the register file and the
-other ``reg_clk`` registers each carry a third row of the flops in the
-following table, abutting the cluster. A cluster's own two rows have only
-about 0.6 um free, so the flops take a row of their own rather than a
+other ``reg_clk`` registers each carry a fourth row of the flops in the
+following table, abutting the cluster. A cluster's own three rows have only
+about 0.3 um free, so the flops take a row of their own rather than a
 larger die.
 
 =====================  =====  =====  ==================================================
@@ -609,11 +629,14 @@ standard cell of the routed layout at least 1 cluster lies within 30 um,
 2 within 45 um and 4 within 60 um (layout of run spares). Four clusters
 give 12 flops, 8 XOR or XNOR, 16 NAND or NOR, 16 compound gates and 4
 selects, which is an 8-bit equality compare with its AND tree, or a 4-bit
-saturating count with its register, at any place of the die. The
-177.3 um2 are 1.34% of the 13,220.6 um2 of standard cells that the
-floorplan counts. The register clock rows' number follows from the reach
-of the ``reg_clk`` registers alone, and their four flops from the width of
-a cluster.
+saturating count with its register, at any place of the die. The SLVT cells
+of two clusters hold a change of release 1.2's size (two NAND2, a NOR2, an
+AOI21 and an inverter) on a path that LVT xp5 gates cannot close at 833 ps.
+The 254.5 um2 are 1.93% of the 13,218.4 um2 of standard cells that the
+floorplan of run spares 3.0 counts, and raise its starting utilization from
+51.68% (release 2.0's mix on the same netlist) to 51.85%. The register clock
+rows' number follows from the reach of the ``reg_clk`` registers alone, and
+their four flops from the width of a cluster.
 
 The spares are in the hand-off netlists (``tomcod_csi.v`` and
 ``tomcod_csi.physical.v``); the abstract's pins are unchanged. Equivalence
@@ -626,38 +649,55 @@ entry in the configuration.
 The spare-cell check (``make check-spares``, ``signoff/checks/spares.py``)
 reads the routed DEF and both plans and gives the spares by type, used and
 left. It fails when a planned spare is missing, moved, turned or resized,
-and on two reaches, each over 30 um. The first is the largest distance from
-any standard cell to the nearest complete cluster. The second is the
+when a role named *slvt* is planned as another threshold, and on four
+reaches, each over 30 um. The first is the largest distance from any
+standard cell to the nearest complete cluster. The second is the largest
+distance from any standard cell to the centre of the SLVT gates of the
+nearest complete cluster, and the third to the nearest SLVT spare flop
+whose CLK net is a ``core_clk`` leaf. The fourth is the
 ``reg_clk`` reach, the largest distance from any ``reg_clk`` register to
 the nearest spare flop whose CLK net is a ``reg_clk`` leaf. A register is a
 flop whose clock traces back to port ``reg_clk`` through buffers, inverters
-and clock gates, and a leaf is a net that traces back to it through clock
-buffers alone. Lockup latches are scan cells and are not counted. The
-check's figures on release 2.0's layout (run release 2.0) are given in the
-following table.
+and clock gates, and a leaf is a net that traces back to its port through
+clock buffers alone. Lockup latches are scan cells and are not counted. The
+check's figures on release 2.0's routed layout (run release 2.0) and on the
+placed layout of the new mix (run spares 3.0) are given in the following
+table.
 
-==============================================================  ==========  =====
-Figure                                                          Value       Limit
-==============================================================  ==========  =====
-Clusters complete                                               63 of 63
-Farthest standard cell from a complete cluster                  26.3 um     30 um
-Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves        114 / 20
-Farthest ``reg_clk`` register from such a spare flop            16.6 um     30 um
-==============================================================  ==========  =====
+===========================================================  ===========  ==========  =====
+Figure                                                       Release 2.0  Spares 3.0  Limit
+===========================================================  ===========  ==========  =====
+Clusters complete                                            63 of 63     58 of 58
+Farthest standard cell from a complete cluster               26.3 um      26.1 um     30 um
+Farthest standard cell from a complete cluster's SLVT gates               26.2 um     30 um
+SLVT spare flops on ``core_clk`` leaves                                   116
+Farthest standard cell from such a flop                                   25.8 um     30 um
+Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves     114 / 20     114 / 24
+Farthest ``reg_clk`` register from such a spare flop         16.6 um      16.5 um     30 um
+===========================================================  ===========  ==========  =====
 
-The farthest register is ``u_regs.read_data[28]``, 16.6 um from
-spare_01_reg_flop_d, against 16.4 um as planned after global placement.
+The placed layout's flops hang on the ``core_clk`` and ``reg_clk`` nets
+directly, so its clock figures do not yet test the trace through the tree.
+
+In release 2.0 the farthest register is ``u_regs.read_data[28]``, 16.6 um
+from spare_01_reg_flop_d, against 16.4 um as planned after global placement.
 With two rows (an earlier form of the stage, which took only the greedy
-cover), one of the 23 lockup latches on ``reg_clk`` lay 32.4 um from a
-spare flop on that clock. The check was seen to fail on
+cover), one of the 23 lockup latches on ``reg_clk`` lay 32.4 um from a spare
+flop on that clock. The check was seen to fail on
 ``tests/cases/checks/spares_reg_clk_moved.def``, where every cluster is
-complete but the CLK of the ``reg_clk`` spare nearest one register is
-moved to a ``core_clk`` leaf, with a ``reg_clk`` reach of 50.3 um. Removing
-a row's flop instead would fail the check as a missing spare, and show
-nothing about the reach. On a copy of release 2.0's layout the same move,
-of one flop or of a whole row, is named by the check and leaves the reach
-at 16.6 um, since other rows serve the same registers
-(``runs/base_2_0.rst``).
+complete but the CLK of the ``reg_clk`` spare nearest one register is moved
+to a ``core_clk`` leaf, with a ``reg_clk`` reach of 50.3 um. Removing a
+row's flop instead would fail the check as a missing spare, and show nothing
+about the reach. On a copy of release 2.0's layout the same move, of one
+flop or of a whole row, is named by the check and leaves the reach at 16.6
+um, since other rows serve the same registers (``runs/base_2_0.rst``).
+
+The SLVT items were seen to fail on two cases of the same folder. In
+``spares_slvt_swapped.def`` one cluster's SLVT NAND is its LVT twin, so
+that cluster is incomplete and a cell lies 50.1 um from the SLVT gates of
+the other. In ``spares_slvt_flop_moved.def`` every cluster is complete but
+one SLVT flop's CLK is on the ``reg_clk`` leaf, so a cell lies 49.3 um
+from an SLVT flop on ``core_clk``.
 
 A cluster counts as complete while its cells stand as planned, and a spare
 flop counts for the ``reg_clk`` reach while its CLK is on a ``reg_clk``

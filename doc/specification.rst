@@ -457,22 +457,29 @@ projection about 35,600, so no accepted lane count comes near 48,000, and
 LANES = 2, the nearest, misses the throughput target (32,768 cycles per
 subband). LANES = 3 is the smallest count that meets it.
 
-The base layers hold spare cells for metal-only changes: 63 clusters of 22
-cells (NAND, NOR, AOI/OAI, XOR/XNOR, a two-way select, three scan flops of
-the design's own types on ``core_clk``'s tree, a clock gate, buffers and
-inverters of two drives, and a tie-high and a tie-low cell that hold every
-input), 1,386 cells and 177.3 um2, 1.34% of the standard-cell area. They
-stand on a staggered 26 um grid over the placeable core, with clusters
+The base layers hold spare cells for metal-only changes: 58 clusters of 32
+cells in three rows. Each holds 22 LVT and RVT cells (NAND, NOR, AOI/OAI,
+XOR/XNOR, a two-way select, three scan flops of the design's own types on
+``core_clk``'s tree, a clock gate, buffers and inverters of two drives, and
+a tie-high and a tie-low cell that hold every input) and 10 SLVT cells of
+x1 drive or more (NAND, NOR, AOI21, OAI21, XOR, a two-way select, an
+inverter, a buffer and two scan flops on ``core_clk``'s tree), because a
+metal change cannot change a threshold and LVT xp5 gates are too slow for
+a change at 833 ps. The clusters hold 1,856 cells and 254.5 um2, 1.93% of
+the standard-cell area, and the 580 SLVT cells count in the SLVT share.
+They stand on a staggered 26 um grid over the placeable core, with clusters
 added where the grid leaves a point more than 26 um from one, so that every
 standard cell lies within 30 um (Manhattan, centre to centre) of a complete
-cluster. They are placed in the floorplan stage before the logic and
-locked, and stay out of the scan chains. The clusters that serve the
-``reg_clk`` registers carry a third row of four non-scan flops on
-``reg_clk``'s tree (20 flops in release 2.0), placed after global placement,
-so that every ``reg_clk`` register lies within 30 um of one. Their plan
-(mix, grid, ties, clock and scan choices, names and the basis of the count)
-is given in the integration notes, section "Spare Cells". The clusters
-raise the starting utilization by 0.39 points.
+cluster, of its SLVT gates and of an SLVT spare flop. They are placed in
+the floorplan stage before the logic and locked, and stay out of the scan
+chains. The clusters that serve the ``reg_clk`` registers carry a fourth
+row of four non-scan flops on ``reg_clk``'s tree (20 flops in release 2.0),
+placed after global placement, so that every ``reg_clk`` register lies
+within 30 um of one. Their plan (mix, grid, ties, clock and scan choices,
+names and the basis of the count) is given in the integration notes,
+section "Spare Cells". The clusters raise the starting utilization by
+0.57 points (0.39 points with release 2.0's mix), 51.85% against 51.68% on
+the same netlist in run spares 3.0.
 
 11 Known Limits
 ===============

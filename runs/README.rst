@@ -73,6 +73,7 @@ metal c 2.0  f8bba08  Metal stage     +54.9 st   0           +12.4 st    n/a    
 release 2.0  f8bba08  Sign-off        +55.0      0           +12.5       0          0       14,549
 2.0 record   08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
 2.0 bars     08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
+spares 3.0   6d61829  Placement       +83.4      0           n/a         n/a        n/a     n/a
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -103,4 +104,5 @@ cases_2_0.rst           Release 2.0's bench cases failing on release 1.2's RTL a
 base_2_0.rst            Release 2.0's base-layer trials: report branch, hold in both modes, reg_clk
                         balance, timing views, the ECO and metal stages on 2.0's layout
 release_2_0.rst         Release 2.0: the candidate run, the release bars run and the second record run
+spares_3_0.rst          SLVT spare cells of release 3.0: floorplan and placement of the new mix
 ======================  ==========================================================
