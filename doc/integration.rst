@@ -652,8 +652,8 @@ left. It fails when a planned spare is missing, moved, turned or resized,
 when a role named *slvt* is planned as another threshold, and on four
 reaches, each over 30 um. The first is the largest distance from any
 standard cell to the nearest complete cluster. The second is the largest
-distance from any standard cell to the centre of the SLVT gates of the
-nearest complete cluster, and the third to the nearest SLVT spare flop
+distance from any standard cell to the nearest centre of a complete
+cluster's SLVT gates, and the third to the nearest SLVT spare flop
 whose CLK net is a ``core_clk`` leaf. The fourth is the
 ``reg_clk`` reach, the largest distance from any ``reg_clk`` register to
 the nearest spare flop whose CLK net is a ``reg_clk`` leaf. A register is a

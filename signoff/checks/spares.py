@@ -7,9 +7,9 @@
 # plan of the reg_clk rows beside some of them: every spare cell with its
 # cluster, master, place and orientation. This check reads a layout's DEF
 # and fails when a planned spare is missing, moved, turned or resized, when
-# the clusters or the rows of the plans differ in their mix, when a
-# standard cell lies more than 30 um (Manhattan, centre to centre) from the
-# nearest complete cluster, from the SLVT gates of the nearest one or from
+# the clusters or the rows of the plans differ in their mix, when a standard
+# cell lies more than 30 um (Manhattan, centre to centre) from the nearest
+# complete cluster, from the SLVT gates of every complete cluster or from
 # the nearest SLVT spare flop on a core_clk leaf, or when a reg_clk register
 # lies more than 30 um from the nearest spare flop on a reg_clk leaf. It
 # prints the spares by type, with those that a metal change has taken (an
@@ -268,7 +268,7 @@ def main():
     slvt_centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in slvt_boxes.values()]
 
     # Distance of every standard cell to its nearest complete cluster, and
-    # to the SLVT gates of its nearest one
+    # to the nearest complete cluster's SLVT gates
     worst, worst_cell, cells = -1.0, "", []
     slvt_worst, slvt_worst_cell = -1.0, ""
     for name, (master, x, y, _orient) in components.items():
