@@ -82,11 +82,10 @@ CLOCK_INVERTERS = [
      "LVT x8 to x13, the strongest plain inverters below x16"),
 ]
 CLOCK_ROOT = ("BUFx16f_ASAP7_75t_L", "strongest clock buffer of the list, at the southwest corner")
-REG_CLK_LEAD = (8.1, "drift of reg_clk against core_clk at the crossing registers from the clock tree stage "
-                     "(estimate after the tree) to the routed layout (extracted, SS): +14.3 ps in release 1.1 "
-                     "by the means of all registers, +8.1 ps in the first release 2.0 trial by the crossing "
-                     "registers (core_clk -9.8 ps, reg_clk -1.7 ps), whose routed worst crossing skew was "
-                     "-20.2 ps with a lead of 14.3")
+REG_CLK_LEAD = (14.1, "drift of reg_clk against core_clk at the crossing registers from the clock tree stage "
+                      "(estimate after the tree) to the routed layout (extracted, SS): +8.1 ps in the first release 2.0 "
+                      "trial, +14.1 ps in release 3.0 trial A at 833 ps (core_clk side -14.0 ps, reg_clk side +0.1 ps, "
+                      "flow/reports/crossing_drift.tcl), whose routed worst crossing skew was -16.0 ps with a lead of 8.1")
 
 # Percent of the cells' 320 ps slew limit that electrical repair keeps in hand
 SLEW_MARGIN = (55, "repair holds estimated slews to 144 ps, about a sixth of the 909 ps period; in passes 3 "

@@ -385,6 +385,29 @@ assign_ndr -ndr $clock_ndr -all_clocks
 detailed_placement
 
 # ============================================================================
+# Insertion bound
+# ============================================================================
+# The specification allows 350 ps at SS and the flow keeps 20 ps of it for an
+# ECO, so the routed insertion must stay under 330 ps. The latest core_clk
+# pin, macros included, came out 9.1 to 13.1 ps earlier routed than in this
+# estimate (release 2.0, release 3.0 trials A and B), so the estimate is held
+# to 335 ps and the stage stops above it.
+set insertion_bound 335.0
+estimate_parasitics -placement
+set latest -1e30
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+}
+puts [format "clock: latest core_clk pin %s at %.1f ps (bound %.1f ps)" $latest_pin $latest $insertion_bound]
+if {$latest > $insertion_bound} {
+  error [format "clock: core_clk reaches %s at %.1f ps, over the bound of %.1f ps" $latest_pin $latest $insertion_bound]
+}
+
+# ============================================================================
 # Constraints after the tree
 # ============================================================================
 # Port budgets count from the mean clock arrival once the tree stands, so
