@@ -34,14 +34,18 @@ therefore an estimate, and is marked (est.) in the tables.
 The block takes the two clocks in the following table. Both enter at the
 southwest corner.
 
-========  ========  ======================================================================
-Port      Period    What integration must provide
-========  ========  ======================================================================
-core_clk  909 ps    The core clock, 1.1 GHz at SS, 0.63 V, 100 C
-reg_clk   1818 ps   core_clk divided by two outside the block, with its rising edges in
-                    phase with those of core_clk at the pins, and the clock of the
-                    AXI4-Lite master
-========  ========  ======================================================================
+============  ===============  ======================================================================
+Port          Period           What integration must provide
+============  ===============  ======================================================================
+core_clk      909 ps (833 ps)  The core clock, 1.1 GHz for the product and 1.2 GHz for the grade,
+                               at SS, 0.63 V, 100 C
+reg_clk       1,818 ps         core_clk divided by two outside the block, with its rising edges in
+              (1,666 ps)       phase with those of core_clk at the pins, and the clock of the
+                               AXI4-Lite master
+============  ===============  ======================================================================
+
+Both speed bins are one layout, closed at the grade's periods (in
+parentheses) and signed off at each bin's.
 
 The constraints define ``reg_clk`` as a clock generated from the
 ``core_clk`` port, divided by two, on its own port. Every crossing between
@@ -143,16 +147,16 @@ drives the reset tree and, through a kept buffer of its own
 (``u_report_reset.u_cell``), the gate of ``rpt_valid`` and the report
 buffer's pop, so ``rpt_valid`` is low from the core edge at which the
 synchronized reset asserts. The wire from ``core_rst_n`` to the first stage
-is asynchronous and bounded at 909 ps like the other reset pin (648.2 ps
-of slack at SS). The report port's output setup slack in mode func at SS is
-151.2 ps on the path from that register through the branch (run release
-2.0). The register reset synchronizer stands beside its pin at the
+is asynchronous and bounded at one core period like the other reset pin
+(588.1 ps of slack at SS at 833 ps). The report port's output setup slack in
+mode func at SS is 107.4 ps at 833 ps on the path from that register
+through the branch (run 3.0 trial C, section 4). The register reset synchronizer stands beside its pin at the
 south-west corner.
 
 An access that starts in the first cycle after a reset input rises waits
 with its valid high and is accepted once the synchronizer has released the
 logic. The path from each reset pin to its first synchronizer stage is
-bounded to 909 ps from the pin and has no hold check (section 4).
+bounded to one core period from the pin and has no hold check (section 4).
 
 4 Port Budgets
 ==============
@@ -172,74 +176,79 @@ Report             func   core_clk   360 ps           450 ps
 AXI4-Lite and irq  func   reg_clk    730 ps           730 ps
 Test ports         func   core_clk   360 ps           450 ps
 Every port         shift  scan_clk   3,000 ps         3,000 ps
-Resets             both              909 ps from the
-                                     pin, no hold
-                                     check
+Resets             both              One core period
+                                     (909 or 833 ps)
+                                     from the pin, no
+                                     hold check
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following table, in ps, on release 2.0's layout from its candidate run
-(``make boundary``, ``flow/reports/boundary.py``). They were found by
-timing the paths from each interface's input ports and to its output ports
-with the sign-off run's parasitics and Liberty and the constraints of each
-mode. Setup is at SS, hold the worse of SS and FF.
+following tables, in ps, on release 3.0's layout (run 3.0 trial C, whose
+DEF is the release candidate's) at the grade's periods and at the
+product's (``make boundary``, ``flow/reports/boundary.py``, on sign-off
+timing runs of each configuration). They were found by timing the paths
+from each interface's input ports and to its output ports with the
+sign-off run's parasitics and Liberty and the constraints of each mode.
+Setup is at SS, hold the worse of SS and FF. The first table is at 833 and
+1,666 ps.
 
 =============  =====  ===========  ==========  ============  ===========
 Interface      Mode   Input setup  Input hold  Output setup  Output hold
 =============  =====  ===========  ==========  ============  ===========
-Channel input  func   100.1        22.7        115.9         105.9
-Report         func   109.1        36.5        151.2         63.4
-AXI4-Lite      func   547.3        16.0        672.9         61.7
-irq            func                            667.8         80.6
-Test ports     func   231.2        14.7        182.8         58.6
-core_rst_n     both   648.2
-reg_rst_n      both   837.4
-Channel input  shift  6,551.1      22.8        6,656.9       105.8
-Report         shift  6,560.1      36.6        6,692.2       63.3
-AXI4-Lite      shift  6,451.2      19.0        6,593.1       58.7
-irq            shift                           6,588.0       77.6
-Test ports     shift  6,682.2      14.8        6,723.8       58.5
+Channel input  func   68.6         21.9        112.0         92.6
+Report         func   50.9         31.4        107.4         63.2
+AXI4-Lite      func   435.5        15.5        576.2         63.5
+irq            func                            602.0         88.1
+Test ports     func   187.7        22.8        145.5         53.6
+core_rst_n     both   588.1
+reg_rst_n      both   668.1
+Channel input  shift  6,596.1      21.3        6,728.5       93.1
+Report         shift  6,578.4      30.8        6,723.9       63.8
+AXI4-Lite      shift  6,486.1      24.1        6,653.5       54.8
+irq            shift                           6,679.3       79.5
+Test ports     shift  6,715.3      22.2        6,762.0       54.2
 =============  =====  ===========  ==========  ============  ===========
 
-The figures that moved by more than 5 ps against release 1.2's layout,
-timed the same way, are given in the following table with their causes,
-found by timing the worst path of each on both layouts.
+The second table is at 909 and 1,818 ps. Shift mode is the same in both
+configurations, and the func hold figures do not depend on the period.
 
-==========================  =============  =============================================
-Figure                      1.2 to 2.0     Cause
-==========================  =============  =============================================
-Report input setup          64.5 to        1.2's worst path ran from ``rpt_ready`` to the
-                            109.1          pair toggle through spare gates and the old
-                                           repeater chain to the register file; in 2.0
-                                           that logic is synthesized and placed, and the
-                                           worst path ends at ``rpt_valid_q``
-Report output setup         200.2 to       The worst path now starts at the core reset
-                            151.2          synchronizer and runs through the report
-                                           branch to the ``rpt_valid`` gate (by design)
-Report input hold           26.2 to        A new endpoint of the report buffer, with
-                            36.5           hold repaired in both modes
-Channel input hold, output  16.3 to        New endpoints and startpoints of the new
-hold                        22.7; 113.1    placement
-                            to 105.9
-AXI4-Lite input setup       535.5 to       Same path (``s_axi_araddr[9]`` to
-                            547.3          ``read_data[3]``), placed anew
-AXI4-Lite input hold,       3.8 to 19.0    Hold is repaired in shift at the clock tree
-shift                                      and global route stages
-AXI4-Lite output setup,     692.0 to       The register reset synchronizer's output
-irq output setup            672.9; 784.7   reaches these ports through five buffers that
-                            to 667.8       repair put on the register reset net, where
-                                           1.2 had one inverter; the paths keep over
-                                           650 ps of slack, so repair did not shorten
-                                           them
-irq output hold             89.1 to 80.6   Same path (``irq_enable[0]`` to ``irq``),
-                                           placed anew
-Test ports output setup,    154.1 to       Other chain ends after stitching on the new
-output hold                 182.8; 67.9    placement
-                            to 58.6
-core_rst_n                  848.9 to       The core reset synchronizer stands at the
-                            648.2          core's centre, about 130 um further from the
-                                           pin
-==========================  =============  =============================================
+=============  =====  ===========  ==========  ============  ===========
+Interface      Mode   Input setup  Input hold  Output setup  Output hold
+=============  =====  ===========  ==========  ============  ===========
+Channel input  func   144.6        21.9        188.0         92.6
+Report         func   126.9        31.4        183.4         63.2
+AXI4-Lite      func   587.5        15.5        728.2         63.5
+irq            func                            754.0         88.1
+Test ports     func   263.7        22.8        221.5         53.6
+core_rst_n     both   664.1
+reg_rst_n      both   744.1
+=============  =====  ===========  ==========  ============  ===========
+
+Release 2.0's layout, timed the same way at 833 ps, lost the 76 ps of the
+internal share on every core_clk port, as release 2.0's own table had
+predicted. The figures of the three tightest interfaces are given in the
+following table.
+
+==========================  ==============  ==============  ============
+Figure at 833 ps            Release 2.0's   Release 3.0's   Release 2.0
+                            layout          layout          at 909 ps
+==========================  ==============  ==============  ============
+Channel input setup         24.1            68.6            100.1
+Report input setup          33.1            50.9            109.1
+Channel output setup        39.9            112.0           115.9
+==========================  ==============  ==============  ============
+
+Release 3.0's flow repairs these paths at the 833 ps period, so each
+core_clk port keeps more of its share than release 2.0's layout does at
+that period. Against release 2.0 at 909 ps, every func setup figure of the
+product is 17 to 86 ps higher for the same reason, and the reg_clk ports
+gain the larger share that a 1,818 ps clock gives over 1,666 ps. The
+figures that fell by more than 5 ps against release 2.0 at 909 ps are the
+channel output hold (105.9 to 92.6), the report input hold (36.5 to 31.4)
+and the test output hold (58.6 to 53.6), all on new endpoints of the new
+placement, and ``reg_rst_n`` (837.4 to 744.1): the register reset
+synchronizer's first stage now takes its input through two repair buffers
+on the wire from the pin (134 ps against 42 ps).
 
 5 Power
 =======
@@ -417,8 +426,9 @@ with the east edge.
 ================
 
 The hand-off views are built into ``build/tomcod_csi/views`` by
-``make views``, which ``make signoff`` runs ahead of the sign-off command. None
-is committed. Each view is listed in the following table with the step that
+``make views``, which ``make signoff`` runs ahead of the sign-off command, at
+the grade's periods (833 and 1,666 ps in the SDC views). None is
+committed. Each view is listed in the following table with the step that
 makes it. The layout tool's own commands are named in ``tools/README.rst``.
 
 ============================  ======================================  ==========================================
@@ -469,7 +479,7 @@ read by a router at a higher level. The netlists are not simulated or
 proved equal to the design by a separate run. There is no Liberty model of
 shift mode or of TT. The models' clock-to-output arcs carry no derate, so
 the top must apply the specification's 5% cell and net derate to the block
-as it does to its own cells. The reset bound of 909 ps, which Liberty
+as it does to its own cells. The reset bound of one core period, which Liberty
 cannot hold, becomes a setup check in the models.
 
 9 Spare Cells and ECO

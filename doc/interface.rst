@@ -15,7 +15,7 @@ port is sampled or driven on the rising edge of its clock.
 ==================  ====  =====  ========  ===================================
 Port                Dir   Width  Clock     Function
 ==================  ====  =====  ========  ===================================
-core_clk            in    1                Core clock, 909 ps
+core_clk            in    1                Core clock, 909 ps (833 ps grade)
 reg_clk             in    1                Register clock, core_clk / 2, in phase
 core_rst_n          in    1                Core reset, active low, asynchronous
 reg_rst_n           in    1                Register reset, active low, asynchronous
@@ -174,7 +174,12 @@ Offset   Name         Access  Reset                 Fields
 =======  ===========  ======  ====================  ==================================
 
 The fields of ID are given in the following table. At LANES = 3, ID reads
-0x7C51_1003. The revisions of every release are listed in the
+0x7C51_1003. The two revision fields count revisions of the function, the
+base-layer revision those made in all layers and the metal revision those
+made in metal alone. Release 3.0 builds new base layers with release 2.0's
+function for two speed bins (1.1 and 1.2 GHz) and changes no function, so
+ID reads 0x7C51_1003 in both. The die revision and the speed bin are the
+chip's to report. The revisions of every release are listed in the
 specification, section 13.
 
 =======  ====================  =======

@@ -28,8 +28,10 @@ X = V\ :sub:`A`\ :sup:`H` V\ :sub:`B`, the sum capacity is::
     S_B = G_B - X^H G_A^-1 X
 
 The block is one flat level, ``tomcod_csi``, with nine single-port SRAM
-macros. The core clock runs at 1.1 GHz (909 ps) and the AXI4-Lite register
-clock at 550 MHz, divided outside the block and in phase with the core clock.
+macros. It comes in two speed bins from one layout: the 1.1 GHz product
+(core clock 909 ps) and the 1.2 GHz grade (833 ps). The AXI4-Lite register
+clock runs at half the core clock (550 or 600 MHz), divided outside the
+block and in phase with the core clock.
 
 2 Hypotheses and Numbering
 ==========================
@@ -224,7 +226,9 @@ and never meet another lane's at select.
 
 The throughput target is at most 22,600 cycles per subband per pair, measured
 by the bench as ``FIGURE subband_cycles``. With LANES = 3 the lanes take
-4,096 x 16 / 3 = 21,846 cycles per subband, and projection about 250.
+4,096 x 16 / 3 = 21,846 cycles per subband, and projection about 250. The
+bench's workload takes 22,135 cycles, which is 20.12 us per subband at
+909 ps and 18.44 us at 833 ps, against the grade's 18.83 us.
 
 Ingest of the next pairs (up to two channel slots) overlaps projection and
 scoring. Projection of a pair starts when the previous pair has left the
@@ -597,4 +601,10 @@ Release  Base  Metal  Layers changed  Change and reason
                                       the report port offers no report while select is
                                       in reset. ID bits [15:12] read the base-layer
                                       revision.
+3.0      1     0      All             New base layers closed with ``core_clk`` at 833
+                                      ps, signed off as the 1.2 GHz grade and as the
+                                      1.1 GHz product on one layout, with SLVT spare
+                                      cells for metal changes at the faster clock. No
+                                      change of function, so ID and its revision
+                                      fields are release 2.0's.
 =======  ====  =====  ==============  ==================================================
