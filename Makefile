@@ -66,7 +66,7 @@ LANES ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
-        xcheck checks check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
+        xcheck checks check-ir-grade check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
         bench bench-eco ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
@@ -258,7 +258,7 @@ bench-eco: $(ECO_SRC)/design.json
 # earlier one fails. stage-margins reads the sign-off report, so it comes
 # after the sign-off run.
 CHECKS_DIR := $(OUT)/checks
-CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares
+CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares check-ir-grade
 
 check-clock-tree: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef --logs $(CHECKS_DIR)
@@ -278,6 +278,12 @@ check-scan-shift: $(OUT)/$(LAYOUT).def
 
 check-spares: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/spares.py --def $(OUT)/$(LAYOUT).def --plan $(FLOORPLAN_OUT)/reports/spares_plan.tsv
+
+# The grade's IR drop, scaled from the product's sign-off (the sign-off
+# command cannot judge the grade's workload: signoff/pending)
+check-ir-grade:
+	$(PYTHON) signoff/checks/ir_grade.py --product $(BUILD)/signoff/$(BLOCK)/report.json \
+	  --grade $(BUILD)/signoff/$(FLOW_CONFIG)/report.json
 
 check-stage-margins:
 	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff $(READ_RUN)/report.json
