@@ -61,57 +61,63 @@ In scan shift both ports carry the tester's shift clock (section 6).
 2.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals of run release 2.0 at each corner are given in the
+The clock arrivals of release 3.0's layout at each corner are given in the
 following table, in ps. The rows marked own come from the project's
-clock-tree check on the routed layout, which reads the late arrival at every
-register and macro clock pin with the derates of the constraints. Insertion
-delay is the latest arrival, skew is the latest less the earliest, and the
-crossing skew is the worst launch arrival less capture arrival over every
-register path between the two clocks (negative where the capture clock is
-later). The rows marked sign-off come from the sign-off command's clocks
-check, where the mean is taken over the register clock pins and the port
-register skew over the registers on port paths.
+clock-tree check on the routed layout (run "candidate 3.0"), which reads the
+late arrival at every register and macro clock pin with the derates of the
+constraints. Insertion delay is the latest arrival, skew is the latest less
+the earliest, and the crossing skew is the worst launch arrival less
+capture arrival over every register path between the two clocks (negative
+where the capture clock is later). The rows marked sign-off come from the
+sign-off command's clocks check of the grade, where the mean is taken over
+the register clock pins and the port register skew over the registers on
+port paths. Arrivals do not depend on the period, so both bins share them,
+and the port register skew limit is 5% of each bin's period.
 
 ===========================================  =========  =========  =========  =====
 Figure                                       SS         TT         FF         Limit
 ===========================================  =========  =========  =========  =====
-core_clk insertion delay, own                339.2 (a)  252.5      203.1      350
-core_clk skew, own                           42.4       29.0       21.7       80
-core_clk mean arrival, own                   313.7      234.8      190.5
-reg_clk insertion delay, own                 311.6      233.8      189.5      420
-reg_clk skew, own                            4.1        5.4        6.5        80
-reg_clk mean arrival, own                    310.0      232.4      188.1
-Crossing skew, own                           18.2       12.1       12.0       20
-core_clk mean arrival, sign-off              300.5      228.2      187.8
-reg_clk mean arrival, sign-off               300.7      225.2      182.7
-core_clk port register skew, sign-off        14.1       9.4        5.8        45.5
-reg_clk port register skew, sign-off         6.5        2.8        1.2        90.9
-Clock skew figure, sign-off                  41.7                             80
-Clock pin slew, sign-off                                34.9                  60
+core_clk insertion delay, own                289.9      217.0      177.9      330
+core_clk skew, own                           30.7       24.8       23.6       80
+core_clk mean arrival, own                   274.1      206.2      168.3
+reg_clk insertion delay, own                 266.3      199.3      160.6      420
+reg_clk skew, own                            7.2        5.9        5.2        80
+reg_clk mean arrival, own                    264.4      197.3      158.7
+Crossing skew, own                           19.5       19.2       19.7       20
+core_clk mean arrival, sign-off              261.6      199.7      165.3
+reg_clk mean arrival, sign-off               255.7      191.0      154.4
+core_clk port register skew, sign-off        9.8        9.4        9.9        41.7
+reg_clk port register skew, sign-off         4.7        2.3        1.5        83.3
+Clock skew figure, sign-off                  29.7                             80
+Clock pin slew, sign-off                                29.6                  60
 ===========================================  =========  =========  =========  =====
 
-(a) The latest pin at SS is the clock pin of bank B0's macro
-``u_bank_b0.u_macro``, so this figure is an estimate.
+The specification allows 350 ps of insertion, and the 330 ps limit of the
+table keeps 20 ps of it for an ECO. The clock tree stage holds its
+estimate of the latest core_clk pin, macros included, to 335 ps and stops
+above it, since the routed figure came out 9.1 to 13.1 ps under that
+estimate in the trials (``runs/base_3_0.rst``). Each macro clock pin has a
+buffer of its own, hung from the tree node that brings it nearest the mean
+register arrival and then sized (BUFx4 to BUFx16f) to come nearer still.
+In release 2.0 the latest pin was bank B0's macro clock pin, 25.5 ps after
+the mean, on the smallest buffer, and the tree was one level deeper: its
+first branching point stood at the core's centre, 206 um from the root at
+the south-west corner, with a repeater on the trunk. Where the tree builder
+puts that point follows the placement, and in release 3.0 it stands 137 um
+from the root with no repeater.
 
-``reg_clk``'s root delay is set at the clock tree stage from the 116
+``reg_clk``'s root delay is set at the clock tree stage from the 108
 register paths between the two clocks. The stage takes the delay that
 centres their launch less capture arrivals, with ``reg_clk``'s arrivals
-taken 8.1 ps later than estimated, the drift that the crossing registers
-showed from that stage to the routed layout in the first release 2.0
-trial. It inserts whole buffers at the root and then sizes each of them
-(BUFx4 to BUFx16f) where the worst crossing skew falls. In release 2.0 the
-delay is eight buffers (185.8 ps), and the two clocks' sign-off mean
-arrivals differ by 0.2 ps at SS. The worst crossing is the core reset
-synchronizer's output register, which stands at the core's centre, to the
-register file. In releases 1.1 and 1.2 the delay was seven buffers matched
-to the means of all registers, with a crossing skew of 35.8 ps
-(``runs/base_2_0.rst``).
-
-The core_clk tree of release 2.0 has five levels of branching above its
-leaves, one more than release 1.1's, and its mean arrival at the tree
-stage was 322.5 ps against 289.9 ps, so its insertion delay rose from
-294.8 to 339.2 ps, still within the 350 ps limit. The tree builder chose
-the level, and the flow does not bound it.
+taken 14.1 ps later than estimated, the drift that the crossing registers
+showed from that stage to the routed layout in a release 3.0 trial. It
+inserts whole buffers at the root and then sizes each of them (BUFx4 to
+BUFx16f) where the worst crossing skew falls. In release 3.0 the delay is
+six buffers (127.8 ps). The worst crossings lie on both sides: the core
+reset synchronizer's output register, at the core's centre, to the
+register file (+19.5 ps at SS) and a lockup latch to a lane multiplier
+(-19.7 ps at FF), so no other root delay lowers the worst of the three
+corners, and the reserve is 0.3 ps.
 
 3 Resets
 ========
@@ -177,9 +183,10 @@ AXI4-Lite and irq  func   reg_clk    730 ps           730 ps
 Test ports         func   core_clk   360 ps           450 ps
 Every port         shift  scan_clk   3,000 ps         3,000 ps
 Resets             both              One core period
-                                     (909 or 833 ps)
-                                     from the pin, no
-                                     hold check
+                                     (909 or 833
+                                     ps) from the
+                                     pin, no hold
+                                     check
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
@@ -284,29 +291,37 @@ the drop given below.
 5.3 IR Drop and Power
 ---------------------
 
-The static drop and the workload power of run release 1.1 (clean checkout
-of commit e4f7eb3) are given in the following table. The power is that of the
-final netlist with its parasitics at TT in mode func, with switching
-activity from the simulator's run of the bench run ``workload`` (three
-resource pairs back to back) on the final netlist. That run has no cell
-delays, so glitch power is left out. The drop is computed at that power with
-a 0.70 V supply.
+The static drop and the workload power of release 3.0's layout (run
+"candidate 3.0") are given in the following table for both bins. The power
+is that of the final netlist with its parasitics at TT in mode func, with
+switching activity from the simulator's run of the bench run ``workload``
+(three resource pairs back to back) on the final netlist, at each bin's
+clocks. That run has no cell delays, so glitch power is left out. The drop
+is computed at that power with a 0.70 V supply. Sign-off computed every
+figure of the product and the grade's power. It cannot judge the grade's
+workload (``signoff/pending``), so the grade's drop is the project's
+stand-in (``ir_grade.py``), the product's drop scaled by the larger of the
+period ratio and the power ratio.
 
-========================  ===========================  =====
-Figure                    Value                        Limit
-========================  ===========================  =====
-Static drop, VDD          10.3 mV, 1.46% (est.)        2.5%
-Static drop, VSS          7.61 mV, 1.09% (est.)        2.5%
-Worst point of both       ``u_accumulator.u_macro``
-Total power               73.3 mW (est.)
-Macros                    41.4 mW (est.)
-Sequential cells          16.5 mW
-Combinational cells       8.7 mW
-Clock network             6.8 mW
-Leakage, included above   1.2 mW
-Length of the workload    121,221 ns
-Energy of the workload    8,888 nJ (est.)
-========================  ===========================  =====
+========================  ============================  ===========================  =====
+Figure                    Grade, 833 ps                 Product, 909 ps              Limit
+========================  ============================  ===========================  =====
+Static drop, VDD          at most 1.61% (scaled, est.)  10.3 mV, 1.47% (est.)        2.5%
+Static drop, VSS          at most 1.22% (scaled, est.)  7.81 mV, 1.12% (est.)        2.5%
+Worst point, VDD          ``u_accumulator.u_macro``     ``u_accumulator.u_macro``
+Total power               79.75 mW (est.)               74.32 mW (est.)
+Internal                  52.11 mW                      47.75 mW
+Switching                 12.86 mW                      11.78 mW
+Leakage                   1.28 mW                       1.28 mW
+Macros' stated power      13.50 mW                      13.50 mW
+Length of the workload    111,086 ns                    121,221 ns
+========================  ============================  ===========================  =====
+
+The product's groups are 41.4 mW in the macros, 16.6 mW in sequential
+cells, 9.3 mW in combinational cells and 7.0 mW in the clock network. The
+leakage rose from 1.21 mW in release 2.0 to 1.28 mW, of which the 7,735
+SLVT cells (6.95% of the instances, 580 of them spares) take 0.075 mW at
+TT.
 
 The macro power rests only on the macros' Liberty views and the
 requirements' estimate for each macro (1.0 mW for 128x64, 1.5 mW for 256x64,
@@ -749,8 +764,14 @@ and set only its make variables.
   ``reports/6_1_eco_endpoints.tsv`` each listed endpoint's sign-off slack,
   its slack before and after the repair in the stage, and the new cells in
   front of it.
-- Judging the result: ``signoff run signoff/tomcod_csi.toml -D
-  layout=6_1_eco`` (with its own ``--out``).
+- The run read: the ECO takes the sign-off run of SIGNOFF_READ, the grade
+  by default, and times at that configuration's period, so its targets are
+  the grade's. With the product's run at 909 ps every drift reads 76 ps
+  low, and a trial target that the grade misses lists nothing
+  (``runs/base_3_0.rst``, section 7).
+- Judging the result: ``signoff run signoff/tomcod_csi_1200.toml -D
+  layout=6_1_eco`` (with its own ``--out``), then the product's
+  configuration.
 
 Both modes in one session read shift-mode hold at the AXI4-Lite inputs
 about 2.6 ps worse than sign-off (``u_regs.aw_word[6]``: -0.80 ps against
@@ -874,7 +895,18 @@ toggle's next state was built in spares instead (``runs/metal_eco.rst``).
 On release 2.0's layout the stage ran with the change file without a change
 (``tests/cases/metal_none.eco``, METAL_BASE_MD5 of DEF 1934c195) for the
 correlation of its timing with sign-off's (run "metal corr 2.0", wire
-correlation document, section 6).
+correlation document, section 6), and on release 3.0's at the grade's
+period (DEF 4d24a027, run "metal c 3.0", section 7 there).
+
+A metal change cannot change a threshold, and a change of release 1.2's
+kind through LVT xp5 gates, +64.5 ps at 909 ps, would land near -11.5 ps at
+833 ps. Each cluster of release 3.0 therefore also holds SLVT gates and
+flops of x1 drive or more (section 9.1). A trial change of that kind, from
+``rpt_ready`` through an SLVT NAND2x1 and INVx2 of the cluster beside select
+into its SLVT spare flop, met the stage's reserves at 833 ps: +289.6 ps of
+setup on its pins and +3.5 ps of hold in shift at FF against the 3 ps
+reserve (``tests/cases/metal_trial_3_0.eco``, ``runs/base_3_0.rst``,
+section 9). It is not released.
 
 9.4 Limits of the Base Layers
 -----------------------------

@@ -19,7 +19,10 @@ file was not committed; the metal runs' area is the base layers', since
 they change no cell, and their hold is shift FF's. Rows from "trial 1" on
 are release 2.0's; "n/c" there marks a trial on a working tree whose flow
 inputs were later committed with the settings that the trial decided
-(``runs/base_2_0.rst``).
+(``runs/base_2_0.rst``). Rows from "2.0 at 833" on are release 3.0's, timed
+at 833 ps with the grade's configuration unless the row says otherwise
+(``runs/base_3_0.rst``); their commit is the one whose flow inputs they
+ran on.
 
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
@@ -73,7 +76,15 @@ metal c 2.0  f8bba08  Metal stage     +54.9 st   0           +12.4 st    n/a    
 release 2.0  f8bba08  Sign-off        +55.0      0           +12.5       0          0       14,549
 2.0 record   08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
 2.0 bars     08571d9  Sign-off        +55.0      0           +12.5       0          0       14,549
-spares 3.0   6d61829  Placement       +83.4      0           n/a         n/a        n/a     n/a
+spares 3.0   2cdba76  Placement       +83.4      0           n/a         n/a        n/a     n/a
+2.0 at 833   dafacf2  Sign-off part   -21.0      -736.3      +12.5       n/a        n/a     14,549
+trial A      3f75675  Sign-off part   +50.7      0           +12.7       0          n/a     n/a
+trial B      ef05959  Detailed route  +52.7      0           +6.1        0          n/a     n/a
+trial C      d1006a5  Sign-off part   +47.0      0           +12.6       0          0       14,859
+eco 3.0      d1006a5  ECO stage       n/a        n/a         n/a         n/a        n/a     14,859
+eco tr 3.0   d1006a5  Sign-off part   +57.0      0           +14.0       n/a        n/a     n/a
+metal t 3.0  d1006a5  Metal stage     +16.8 st   0           +3.5 st     n/a        n/a     14,859
+metal c 3.0  d1006a5  Metal stage     +47.0 st   0           +12.6 st    n/a        n/a     14,859
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -105,4 +116,7 @@ base_2_0.rst            Release 2.0's base-layer trials: report branch, hold in 
                         balance, timing views, the ECO and metal stages on 2.0's layout
 release_2_0.rst         Release 2.0: the candidate run, the release bars run and the second record run
 spares_3_0.rst          SLVT spare cells of release 3.0: floorplan and placement of the new mix
+base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at 833 ps, SLVT
+                        swaps, the core_clk tree's depth and bound, the reg_clk lead, the ECO
+                        on the grade's run, the trial metal change, layer RC
 ======================  ==========================================================
