@@ -246,3 +246,52 @@ The ports read 30.1 ps (setup) and 16.9 ps (hold) pessimistic on average,
 and at most 0.82 ps optimistic. The stage keeps sign-off's extraction, and
 its reserves of 7 ps (setup) and 3 ps (hold) stand above the most
 optimistic errors measured on release 2.0's layout (1.20 and 1.02 ps).
+
+7 Release 3.0
+=============
+
+Release 3.0 is built and closed at the grade's 833 ps, so the stage-margin
+check reads the grade's sign-off run (SIGNOFF_READ). The product's run at
+909 ps would read every drift 76 ps low. Run "candidate 3.0" gave the
+drifts in the following table, against the grade's +47.0 ps setup (func,
+SS) and +12.6 ps worst hold (func and shift, FF).
+
+=========  ======  ======  ======  ======  ======  ======
+Stage      Setup   Setup   Setup   Hold    Hold    Hold
+           slack   drift   margin  slack   drift   margin
+=========  ======  ======  ======  ======  ======  ======
+Place      +63.5   +16.5   55      n/a     n/a     0
+CTS        +25.8   -21.2   25      +15.0   +2.4    15
+GRT        +47.8   +0.8    40      +15.0   +2.4    15
+DRT        +46.1   -0.9    0       +13.9   +1.3    15
+=========  ======  ======  ======  ======  ======  ======
+
+Hold repair is now the last repair at global route, and the hold drift
+from that stage to sign-off stayed 2.4 ps. The layer RC check of the same
+layout passed: mean path-delay error +1.59%, most optimistic path 15.8 ps,
+most pessimistic 39.5 ps. The most optimistic path of release 2.0 (19.3 ps)
+and of release 3.0 each start at a single register, a shift select that
+fans out across its shifter and a carry chain's first bit, while the mean
+stays pessimistic and the fit keeps the scale at 1.000. The set-up's layer
+values are therefore not stale and were not refitted
+(``runs/base_3_0.rst``, section 10).
+
+The metal stage ran on release 3.0's layout with the change file without a
+change, at the grade's period, and ``make metal-correlate`` compared it
+with a sign-off timing run of the grade on the same DEF (4d24a027, run
+"metal c 3.0"). The errors over the pins of registers and macros are given
+in the following table, both modes together; a positive error is
+optimistic.
+
+======  =========  ===========  ===========  ==========================================
+Check   Endpoints  Mean error   Largest      Most optimistic
+======  =========  ===========  ===========  ==========================================
+Setup   67,456     -0.13 ps     16.7 ps      +1.55 ps (``u_ingest.slot_sequence[6]``,
+                                             shift)
+Hold    67,452     -0.30 ps     19.2 ps      +0.94 ps (``u_cov_a.u_macro`` data input,
+                                             shift)
+======  =========  ===========  ===========  ==========================================
+
+The ports read 28.8 ps (setup) and 15.6 ps (hold) pessimistic on average,
+and at most 0.39 ps optimistic. The stage's reserves of 7 ps (setup) and
+3 ps (hold) stand above the most optimistic errors (1.55 and 0.94 ps).
