@@ -685,24 +685,26 @@ the nearest spare flop whose CLK net is a ``reg_clk`` leaf. A register is a
 flop whose clock traces back to port ``reg_clk`` through buffers, inverters
 and clock gates, and a leaf is a net that traces back to its port through
 clock buffers alone. Lockup latches are scan cells and are not counted. The
-check's figures on release 2.0's routed layout (run release 2.0) and on the
-placed layout of the new mix (run spares 3.0) are given in the following
-table.
+check's figures on release 2.0's routed layout (run release 2.0), on the
+placed layout of the new mix (run spares 3.0) and on release 3.0's routed
+layout (run candidate 3.0) are given in the following table.
 
-===========================================================  ===========  ==========  =====
-Figure                                                       Release 2.0  Spares 3.0  Limit
-===========================================================  ===========  ==========  =====
-Clusters complete                                            63 of 63     58 of 58
-Farthest standard cell from a complete cluster               26.3 um      26.1 um     30 um
-Farthest standard cell from a complete cluster's SLVT gates               26.2 um     30 um
-SLVT spare flops on ``core_clk`` leaves                                   116
-Farthest standard cell from such a flop                                   25.8 um     30 um
-Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves     114 / 20     114 / 24
-Farthest ``reg_clk`` register from such a spare flop         16.6 um      16.5 um     30 um
-===========================================================  ===========  ==========  =====
+===========================================================  ===========  ==========  ===========  =====
+Figure                                                       Release 2.0  Spares 3.0  Release 3.0  Limit
+===========================================================  ===========  ==========  ===========  =====
+Clusters complete                                            63 of 63     58 of 58    58 of 58
+Farthest standard cell from a complete cluster               26.3 um      26.1 um     26.0 um      30 um
+Farthest standard cell from a complete cluster's SLVT gates               26.2 um     26.0 um      30 um
+SLVT spare flops on ``core_clk`` leaves                                   116         116
+Farthest standard cell from such a flop                                   25.8 um     25.8 um      30 um
+Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves     114 / 20     114 / 24    114 / 20
+Farthest ``reg_clk`` register from such a spare flop         16.6 um      16.5 um     18.8 um      30 um
+===========================================================  ===========  ==========  ===========  =====
 
 The placed layout's flops hang on the ``core_clk`` and ``reg_clk`` nets
-directly, so its clock figures do not yet test the trace through the tree.
+directly, so its clock figures do not test the trace through the tree. On
+release 3.0's routed layout every SLVT spare flop traces to ``core_clk``
+through clock buffers alone.
 
 In release 2.0 the farthest register is ``u_regs.read_data[28]``, 16.6 um
 from spare_01_reg_flop_d, against 16.4 um as planned after global placement.
