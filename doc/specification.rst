@@ -540,10 +540,10 @@ Clock      The core clock enters at the southwest corner       core_clk insertio
            not, and every macro clock pin.
 Broadcast  Each beam bank and covariance store feeds all       Worst setup slack from a bank or store
            three lanes. Every wrapper registers the macro's    read data register to a lane register
-           read data next to the macro, and that register      510.8 ps at SS (u_bank_b0 to lane 0).
-           drives the lanes over one full cycle. Each lane     Worst hold slack 15.0 ps at FF, on a
-           captures the words it needs into registers of its   scan input (u_bank_a1 to lane 2), and
-           own, with strobes that the sequencer gives it       22.4 ps on a data input.
+           read data next to the macro, and that register      410.7 ps at SS at 833 ps (u_bank_a0 to
+           drives the lanes over one full cycle. Each lane     lane 2). Worst hold slack 15.2 ps at
+           captures the words it needs into registers of its   FF, on a scan input (u_bank_b0 to lane
+           own, with strobes that the sequencer gives it       1), and 16.6 ps on a data input.
            alone (section 8.3), and its arithmetic starts
            from that copy.
 Schedule   A lane slot is 16 cycles whatever the ranks, and    The assertions of csi_select held in

@@ -85,6 +85,8 @@ eco 3.0      d1006a5  ECO stage       n/a        n/a         n/a         n/a    
 eco tr 3.0   d1006a5  Sign-off part   +57.0      0           +14.0       n/a        n/a     n/a
 metal t 3.0  d1006a5  Metal stage     +16.8 st   0           +3.5 st     n/a        n/a     14,859
 metal c 3.0  d1006a5  Metal stage     +47.0 st   0           +12.6 st    n/a        n/a     14,859
+cand 3.0a    d1006a5  Sign-off        +47.0      0           +12.6       0          0       14,859
+cand 3.0     9d51d9e  Sign-off        +47.0      0           +12.6       0          0       14,859
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -116,6 +118,10 @@ base_2_0.rst            Release 2.0's base-layer trials: report branch, hold in 
                         balance, timing views, the ECO and metal stages on 2.0's layout
 release_2_0.rst         Release 2.0: the candidate run, the release bars run and the second record run
 spares_3_0.rst          SLVT spare cells of release 3.0: floorplan and placement of the new mix
+release_3_0.rst         Release 3.0: both candidate runs, the second record run and the release
+                        bars runs of both configurations
+release_3_0_paths.rst   Closure path tables of run candidate 3.0 (grade), written by
+                        ``flow/reports/closure_paths.py``
 base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at 833 ps, SLVT
                         swaps, the core_clk tree's depth and bound, the reg_clk lead, the ECO
                         on the grade's run, the trial metal change, layer RC

@@ -9,7 +9,7 @@ Release 3.0 Runs
 1 Runs
 ======
 
-Release 3.0 is commit RELEASE, which holds the candidate's figures of both
+Release 3.0 is the commit that follows candidate 3.0 and holds the candidate's figures of both
 configurations. The runs that decided it ran each in a clean clone of the
 project beside the specification's lock, with four threads for each
 sign-off run, an empty HOME and ``build/`` linked to an empty folder. They
@@ -22,9 +22,9 @@ candidate 3.0a      d1006a5         ``make signoff THREADS=4 SIGNOFF_ARGS=--reco
                                     power check refused the workload at 909 ps, which led to the
                                     grade's power setting and its tool rows
 candidate 3.0       9d51d9e         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` (candidate)
-3.0 record          RELEASE         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
+3.0 record          release         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
                                     ``git diff runs/signoff.csv``
-3.0 bars            RELEASE         ``signoff run signoff/NAME.toml -j 4 --release --out FOLDER`` for
+3.0 bars            release         ``signoff run signoff/NAME.toml -j 4 --release --out FOLDER`` for
                                     both configurations side by side on the same clone, started when
                                     the record run's sign-off runs had ended
 ==================  ==============  ====================================================================
@@ -66,9 +66,52 @@ Commit 9d51d9e holds the setting, the rows and the stand-in.
 3 Candidate 3.0
 ===============
 
-CANDIDATE_SECTION
+Candidate 3.0 ran on commit 9d51d9e. Its routed DEF had the digest
+4d24a027. The two sign-off runs ended as follows::
+
+    SIGNOFF OPEN tomcod_csi_1200 (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomcod_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The grade's two open items are those of the tool rows::
+
+    OPEN  power        3 of 4 items passed, 1907 s
+            fail period/reg_clk: the workload test=workload +period_ns=0.833 runs reg_clk at 1.666 ns, and the mode func signs it off at 1.818 ns; pass the bench that period in power.workload [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 1907 s
+
+Both wrote their figures to ``runs/signoff.csv``, 14 rows each. The
+stage-margin check read the grade's run::
+
+    PASS stage_margins: sign-off setup slack 47.0 ps; worst stage drt, drift -0.9 ps against 0 ps margin
+
+The project's own checks of the candidate and of the record run are given
+in section 4.
+
+The figures that release 3.0 was built for are given in the following
+table, from the candidate run.
+
+==========================================  =================  =================  ==========
+Figure                                      Release 3.0        Release 2.0        Bar
+==========================================  =================  =================  ==========
+Setup, func SS, grade (833 ps)              +47.0 ps           -21.0 ps           0
+Setup, func SS, product (909 ps)            +123.0 ps          +55.0 ps           0
+Hold, func FF and shift FF, both bins       +12.6 ps           +12.5 ps           5 ps
+core_clk insertion, own, SS                 289.9 ps           339.2 ps           330 ps
+Crossing skew, own, SS / TT / FF            19.5 / 19.2 /      18.2 / 12.1 /      20 ps
+                                            19.7 ps            12.0 ps
+SLVT share, own                             6.95%              0.00%              28%
+Leakage at TT                               1.28 mW            1.21 mW
+Workload power at TT, grade / product       79.75 / 74.32 mW   72.9 mW (909 ps)
+Static IR drop, grade (own stand-in) /      1.61% / 1.47%      1.50%              2.5%
+product (sign-off)
+Time per subband, grade                     18,438 ns          n/a                18,826 ns
+==========================================  =================  =================  ==========
+
+Release 2.0's setup at 833 ps is its layout timed at the grade's period
+(``runs/base_3_0.rst``, section 2).
+
 
 4 Second Record Run and Release Bars
 ====================================
 
-RELEASE_SECTION
+The second record run and the release bars runs are recorded here once
+they have ended.
