@@ -141,6 +141,13 @@ stage reported::
 Its routed core_clk insertion at SS was 289.9 ps, with the first branching
 point 137 um from the root and no trunk repeater (path depth 7 to 8).
 
+The bound was seen to stop the stage on release 2.0's placement, where the
+tree came out one level deeper as in release 2.0 (macro buffers sized,
+period 909 ps)::
+
+    clock: latest core_clk pin u_bank_b0.addr_q[3]$_DFF_P_/CLK at 342.7 ps (bound 335.0 ps)
+    Error: stage.tcl, 47 clock: core_clk reaches u_bank_b0.addr_q[3]$_DFF_P_/CLK at 342.7 ps, over the bound of 335.0 ps
+
 5 reg_clk Lead
 ==============
 
@@ -269,7 +276,26 @@ diagonal sum's carry chain (15.8 ps). The mean error stays pessimistic and
 the fit keeps the scale at 1.000, so the set-up's layer values are not
 stale and were not refitted.
 
-11 Not Run
+11 Period Variable
+==================
+
+The constraints stop when the configuration's core period is missing or is
+not in ps, and ``flow/config_period.py`` stops on a configuration without
+mode tables, as these runs showed::
+
+    $ env -u CORE_PERIOD_PS tclsh constraints/tomcod_csi.period.sdc
+    CORE_PERIOD_PS is not set: the sign-off configuration's mode tables or the flow set the core period in ps
+    $ CORE_PERIOD_PS=0.833 tclsh constraints/tomcod_csi.period.sdc
+    CORE_PERIOD_PS = '0.833' is not a core period in ps (500 to 2000)
+    $ python3 flow/config_period.py signoff/tomcod_csi.common.toml
+    config_period: signoff/tomcod_csi.common.toml: no mode tables
+
+Release 2.0's layout timed with the product's configuration on these
+constraints gave release 2.0's +55.0 ps of setup and +12.5 ps of hold, so
+the variable changed nothing at 909 ps. Both configurations' sdc checks
+passed in run candidate 3.0.
+
+12 Not Run
 ==========
 
 The CTS-stage settings of section 4 were judged on the builder's own
