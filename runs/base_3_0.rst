@@ -141,12 +141,12 @@ stage reported::
 Its routed core_clk insertion at SS was 289.9 ps, with the first branching
 point 137 um from the root and no trunk repeater (path depth 7 to 8).
 
-The bound was seen to stop the stage on release 2.0's placement, where the
-tree came out one level deeper as in release 2.0 (macro buffers sized,
-period 909 ps)::
+The bound was seen to stop the stage, with an error that ended it, on
+release 2.0's placement, where the tree came out one level deeper as in
+release 2.0 (macro buffers sized, period 909 ps)::
 
     clock: latest core_clk pin u_bank_b0.addr_q[3]$_DFF_P_/CLK at 342.7 ps (bound 335.0 ps)
-    Error: stage.tcl, 47 clock: core_clk reaches u_bank_b0.addr_q[3]$_DFF_P_/CLK at 342.7 ps, over the bound of 335.0 ps
+    clock: core_clk reaches u_bank_b0.addr_q[3]$_DFF_P_/CLK at 342.7 ps, over the bound of 335.0 ps
 
 5 reg_clk Lead
 ==============

@@ -9,7 +9,7 @@ Release 3.0 Runs
 1 Runs
 ======
 
-Release 3.0 is the commit that follows candidate 3.0 and holds the candidate's figures of both
+Release 3.0 is commit 93160bc, which holds the candidate's figures of both
 configurations. The runs that decided it ran each in a clean clone of the
 project beside the specification's lock, with four threads for each
 sign-off run, an empty HOME and ``build/`` linked to an empty folder. They
@@ -22,11 +22,12 @@ candidate 3.0a      d1006a5         ``make signoff THREADS=4 SIGNOFF_ARGS=--reco
                                     power check refused the workload at 909 ps, which led to the
                                     grade's power setting and its tool rows
 candidate 3.0       9d51d9e         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` (candidate)
-3.0 record          release         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
+3.0 record          93160bc         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` again, then
                                     ``git diff runs/signoff.csv``
-3.0 bars            release         ``signoff run signoff/NAME.toml -j 4 --release --out FOLDER`` for
-                                    both configurations side by side on the same clone, started when
-                                    the record run's sign-off runs had ended
+3.0 bars            93160bc         ``signoff run signoff/NAME.toml -j 4 --release --out FOLDER`` for
+                                    both configurations side by side, on a clone built to GDS and
+                                    views at 45c5cef and moved to 93160bc (documents and figures
+                                    only), before the record run's sign-off runs
 ==================  ==============  ====================================================================
 
 The release commit holds the candidate's figures in ``runs/signoff.csv``
@@ -83,8 +84,20 @@ stage-margin check read the grade's run::
 
     PASS stage_margins: sign-off setup slack 47.0 ps; worst stage drt, drift -0.9 ps against 0 ps margin
 
-The project's own checks of the candidate and of the record run are given
-in section 4.
+The project's own checks of the candidate passed, 8 of 8, the views 61 of
+61::
+
+    PASS clock_tree: insertion core_clk 289.9 ps (limit 350), reg_clk 266.3 ps (limit 420), skew 30.7 ps (limit 80), crossing skew 19.7 ps (limit 20)
+    PASS slvt_share: SLVT 6.95% of 111354 instances (limit 28%)
+    PASS utilization: starting utilization 52.18% against the 53% target (within 1 point), final 54.94%
+    PASS layer_rc: set-up values on 2000 endpoints, placement estimate: mean path-delay error +1.59% (limit 3%), most optimistic path 15.8 ps (limit 25), most pessimistic 39.5 ps; fitted scale 1.000
+    PASS scan_shift: 16 chains, 16572 flops, lengths 1035 to 1036, each flushed with length and inversion as traced
+    PASS spares: 58 of 58 clusters complete, farthest cell 26.0 um, SLVT gates 26.0 um, SLVT flops 25.8 um, reg_clk reach 18.8 um (limits 30 um), 0 problems
+    PASS ir_grade: grade's static drop at most 1.61% (the product's 1.47% times 1.0912; limit 2.5%)
+    checks: 8 passed, 0 failed
+
+The insertion limit of 350 ps in the check's line is the specification's;
+the flow's own bound of 330 ps is met with 40.1 ps to spare.
 
 The figures that release 3.0 was built for are given in the following
 table, from the candidate run.
@@ -113,5 +126,25 @@ Release 2.0's setup at 833 ps is its layout timed at the grade's period
 4 Second Record Run and Release Bars
 ====================================
 
-The second record run and the release bars runs are recorded here once
-they have ended.
+The release bars runs gave SIGNOFF PASS for the product and SIGNOFF FAIL
+for the grade, whose power and IR drop items the release bars do not let
+stand on their tool rows. Every other check of the grade passed, lock and
+record included::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         3 of 3 items passed, 0 s
+    ERROR ir           0 of 1 items passed, 1606 s
+    FAIL  power        3 of 4 items passed, 1606 s
+            fail period/reg_clk: the workload test=workload +period_ns=0.833 runs reg_clk at 1.666 ns, and the mode func signs it off at 1.818 ns; pass the bench that period in power.workload [open: tool: ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL tomcod_csi_1200 (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bars clone's DEF had the candidate's digest (4d24a027) before the runs.
+
+RECORD_SECTION
+
+Continuous integration (``.ci/run``) on a clean clone of 93160bc with an
+empty HOME passed all 5 steps in 841 s, the bench in 521 s.
