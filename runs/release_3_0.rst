@@ -144,7 +144,9 @@ record included::
 
 The bars clone's DEF had the candidate's digest (4d24a027) before the runs.
 
-RECORD_SECTION
+The second record run (``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a
+clean clone of 93160bc, after ``make final views`` there) started once the
+bars runs had ended.
 
 Continuous integration (``.ci/run``) on a clean clone of 93160bc with an
 empty HOME passed all 5 steps in 841 s, the bench in 521 s.
