@@ -88,6 +88,7 @@ metal c 3.0  d1006a5  Metal stage     +47.0 st   0           +12.6 st    n/a    
 cand 3.0a    d1006a5  Sign-off        +47.0      0           +12.6       0          0       14,859
 cand 3.0     9d51d9e  Sign-off        +47.0      0           +12.6       0          0       14,859
 3.0 bars     93160bc  Sign-off        +47.0      0           +12.6       0          0       14,859
+3.0 record   93160bc  Sign-off        +47.0      0           +12.6       0          0       14,859
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records

@@ -144,9 +144,18 @@ record included::
 
 The bars clone's DEF had the candidate's digest (4d24a027) before the runs.
 
-The second record run (``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a
-clean clone of 93160bc, after ``make final views`` there) started once the
-bars runs had ended.
+The second record run (``make final views``, then ``make signoff THREADS=4
+SIGNOFF_ARGS=--record`` once the bars runs had ended, on a clean clone of
+93160bc) gave the candidate's verdicts, and its routed DEF had the digest
+4d24a027::
+
+    SIGNOFF OPEN tomcod_csi_1200 (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomcod_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both runs rewrote ``runs/signoff.csv``, and ``git diff runs/signoff.csv``
+was empty afterwards: the figures of both configurations are
+byte-identical to the committed ones. The stage-margin check passed on the
+grade's run as in the candidate.
 
 Continuous integration (``.ci/run``) on a clean clone of 93160bc with an
 empty HOME passed all 5 steps in 841 s, the bench in 521 s.
