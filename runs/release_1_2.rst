@@ -106,7 +106,7 @@ Nets rerouted                   n/a            45
 
 Logic cells count the netlist that sign-off reads against the synthesized
 reference; the ECO's reference is the patched RTL's synthesis (95,532
-cells against 93,891), which gatesyn built anew and not by the change.
+cells against 93,891), which synthesis built anew and not by the change.
 The placed instances are the same 105,800.
 
 4 New Paths, Stage and Sign-Off

@@ -1,7 +1,7 @@
 # ============================================================================
 # crossing_drift.tcl : clock arrival at the crossing registers, by side
 # ============================================================================
-# Reads a stage database in laypnr, times it with the placement estimate
+# Reads a stage database, times it with the placement estimate
 # (DRIFT_SPEF empty) or with an extracted SPEF at SS, and prints the mean
 # late clock arrival of the registers on each side of the paths between
 # core_clk and reg_clk, and each pin's arrival to DRIFT_OUT.
