@@ -155,7 +155,11 @@ SIGNOFF_ARGS=--record`` once the bars runs had ended, on a clean clone of
 Both runs rewrote ``runs/signoff.csv``, and ``git diff runs/signoff.csv``
 was empty afterwards: the figures of both configurations are
 byte-identical to the committed ones. The stage-margin check passed on the
-grade's run as in the candidate.
+grade's run, and the project's checks gave the candidate's results, views
+61 of 61 and 8 of 8 (crossing skew 19.7 ps, SLVT 6.95%, utilization
+52.18%, spares 26.0 um, the grade's drop at most 1.61%)::
+
+    checks: 8 passed, 0 failed
 
 Continuous integration (``.ci/run``) on a clean clone of 93160bc with an
 empty HOME passed all 5 steps in 841 s, the bench in 521 s.
