@@ -38,6 +38,10 @@ READ_RUN := $(BUILD)/signoff/$(SIGNOFF_READ)
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null | head -1)
 
 DESIGN   ?= design.json
+# Each configuration's design file: design.json for the product, and for the
+# grade designs/NAME.json, design.json with the grade's clocks, written by
+# flow/design_clocks.py (make designs) and compared by make check-designs.
+DESIGNS  := $(wildcard designs/*.json)
 RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/$(BLOCK).func.sdc
 SHIFT_SDC := constraints/$(BLOCK).shift.sdc
@@ -66,8 +70,8 @@ LANES ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
-        xcheck checks check-ir-grade check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        bench bench-eco ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
+        xcheck checks check-designs check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
+        designs bench bench-eco ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
@@ -197,7 +201,7 @@ $(STAMPS)/equivalence: $(OUT)/3_place.v FORCE
 
 $(STAMPS)/early: $(OUT)/3_place.def FORCE
 	$(call stamp,$(OUT)/3_place.def $(SDC) $(CONFIG) $(wildcard signoff/*.limits.toml) signoff/$(BLOCK).common.toml \
-	  $(DESIGN),$(SIGNOFF_VERSION))
+	  $(DESIGN) $(DESIGNS),$(SIGNOFF_VERSION))
 
 # ============================================================================
 # Stages
@@ -258,7 +262,7 @@ bench-eco: $(ECO_SRC)/design.json
 # earlier one fails. stage-margins reads the sign-off report, so it comes
 # after the sign-off run.
 CHECKS_DIR := $(OUT)/checks
-CHECK_STEPS := xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares check-ir-grade
+CHECK_STEPS := check-designs xcheck check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-spares
 
 check-clock-tree: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/clock_tree.py --def $(OUT)/$(LAYOUT).def --spef $(CHECKS_DIR)/$(LAYOUT).spef --logs $(CHECKS_DIR)
@@ -279,11 +283,20 @@ check-scan-shift: $(OUT)/$(LAYOUT).def
 check-spares: $(OUT)/$(LAYOUT).def
 	$(PYTHON) signoff/checks/spares.py --def $(OUT)/$(LAYOUT).def --plan $(FLOORPLAN_OUT)/reports/spares_plan.tsv
 
-# The grade's IR drop, scaled from the product's sign-off (the sign-off
-# command cannot judge the grade's workload: signoff/pending)
-check-ir-grade:
-	$(PYTHON) signoff/checks/ir_grade.py --product $(BUILD)/signoff/$(BLOCK)/report.json \
-	  --grade $(BUILD)/signoff/$(FLOW_CONFIG)/report.json
+# Each configuration's design file against the source design file with the
+# clocks of the configuration's limits (flow/design_clocks.py). The metal
+# stage's checks give the copy's source and the ECO's configuration.
+DESIGN_SOURCE  ?= $(DESIGN)
+DESIGN_CONFIGS ?= $(addprefix signoff/,$(addsuffix .toml,$(CONFIGS)))
+check-designs:
+	@for config in $(DESIGN_CONFIGS); do \
+	  $(PYTHON) flow/design_clocks.py --source $(DESIGN_SOURCE) --config $$config --check || exit 1; \
+	done
+
+# Writes the grade's design file from design.json
+designs:
+	$(PYTHON) flow/design_clocks.py --source $(DESIGN) --config signoff/$(FLOW_CONFIG).toml \
+	  --out designs/$(FLOW_CONFIG).json
 
 check-stage-margins:
 	$(PYTHON) signoff/checks/stage_margins.py --reports $(OUT)/reports --signoff $(READ_RUN)/report.json
@@ -330,7 +343,8 @@ signoff: final
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_BUILD)/stamps/src: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) flow/eco_design.py,)
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) flow/eco_design.py flow/design_clocks.py \
+	  signoff/$(FLOW_CONFIG).toml signoff/$(FLOW_CONFIG).limits.toml,)
 
 # The copy's design.json names its own files, so that sign-off reads them
 # from the project's root.
@@ -340,6 +354,8 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
 	patch -p1 -s --forward -d $(ECO_SRC) < $(ECO_PATCH)
 	mv $(ECO_SRC)/$(DESIGN) $(ECO_SRC)/design.source.json
 	$(PYTHON) flow/eco_design.py $(ECO_SRC)/design.source.json --prefix $(ECO_SRC) --out $@
+	$(PYTHON) flow/design_clocks.py --source $@ --config signoff/$(FLOW_CONFIG).toml \
+	  --out $(ECO_SRC)/designs/$(FLOW_CONFIG).json
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 
@@ -355,7 +371,8 @@ metal-correlate:
 
 checks-eco: $(ECO_OUT)/7_metal.odb $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) LAYOUT=7_metal FLOORPLAN_OUT=$(BASE_OUT) \
-	  RTL="$(ECO_RTL)" TB_DIR=$(ECO_SRC)/tb CONFIG=$(ECO_CONFIG)
+	  RTL="$(ECO_RTL)" TB_DIR=$(ECO_SRC)/tb CONFIG=$(ECO_CONFIG) DESIGN_SOURCE=$(ECO_SRC)/design.json \
+	  DESIGN_CONFIGS=$(ECO_CONFIG)
 
 views-eco: $(ECO_OUT)/7_metal.odb
 	$(MAKE) --no-print-directory views OUT=$(ECO_OUT) LAYOUT=7_metal CONFIG=$(ECO_CONFIG)
@@ -388,7 +405,7 @@ boundary-eco:
 # ============================================================================
 # Every step runs even when an earlier one fails, so that one landing shows
 # all that is broken; the last line counts the steps.
-CI_STEPS := bench place equivalence early check-floorplan
+CI_STEPS := check-designs bench place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \

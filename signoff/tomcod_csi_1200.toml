@@ -4,7 +4,11 @@
 # The layout is built and closed for this configuration (Makefile, FLOW_CONFIG);
 # the product's configuration judges the same files.
 include = ["signoff/tomcod_csi_1200.limits.toml", "signoff/tomcod_csi.power.toml", "signoff/tomcod_csi.common.toml"]
-design = "design.json"
+# The grade's design file: design.json with the grade's clocks (core_clk
+# 0.833 ns, reg_clk 1.666 ns), written by flow/design_clocks.py and checked
+# against design.json by make check-designs. The bench takes +period_ns from
+# its first clock, and the power check takes reg_clk's period from it.
+design = "designs/tomcod_csi_1200.json"
 
 [vars]
 out   = "build/tomcod_csi"
@@ -15,11 +19,6 @@ layout = "6_final"
 synth = "$out/1_synth.v"
 def   = "$out/$layout.def"
 gds   = "$out/$layout.gds"
-
-# The bench's workload runs core_clk at design.json's 909 ps unless told, so
-# the grade's power and IR drop take it at 833 ps.
-[power]
-workload = "test=workload +period_ns=0.833"
 
 # ============================================================================
 # Modes
