@@ -202,3 +202,27 @@ G5   The period cannot be set per                 Moderate  The mode tables leav
      tables, since an included file cannot be               period by a variable, which the constraints  variable is unset
      overridden                                             require
 ===  ===========================================  ========  ===========================================  ==================================================
+
+7 Cases of the Release 3.0.1 Correction
+=======================================
+
+Release 3.0.1 signs the grade off on release 3.0's layout with a design
+file of its own. Its change was reviewed against the sign-off command's
+power check and the metal-only stage before the configuration changed. The
+cases are given in the following table.
+
+===  ===========================================  ========  ===========================================  ==================================================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==================================================
+H1   The grade's configuration read the           Serious   The grade's configuration names a design     The grade's power and IR drop checks passing in
+     product's clock targets (design.json,                  file of its own, design.json with            the release runs (power item period/reg_clk), and
+     0.909 and 1.818 ns), so the power check                ``core_clk`` at 0.833 ns and ``reg_clk`` at  the design file check of ``make ci`` and ``make
+     took the generated ``reg_clk`` at 1.818 ns,            1.666 ns, written by a generator from        checks``, seen to fail on a bad input
+     refused the grade's workload and IR drop               design.json and compared with it by a check
+     did not run
+H2   The metal-only stage's source copy holds     Moderate  The copy gets a grade design file written    A ``signoff run --only power`` of the metal
+     only the product's design file, so a grade             the same way from its own design.json, and   stage's grade configuration on the empty change,
+     configuration of that stage would read the             the check covers it (``make checks-eco``)    whose power item accepts the grade's workload
+     product's targets again, or the root's
+     grade file with the unpatched RTL
+===  ===========================================  ========  ===========================================  ==================================================
