@@ -291,37 +291,43 @@ the drop given below.
 5.3 IR Drop and Power
 ---------------------
 
-The static drop and the workload power of release 3.0's layout (run
-"candidate 3.0") are given in the following table for both bins. The power
-is that of the final netlist with its parasitics at TT in mode func, with
-switching activity from the simulator's run of the bench run ``workload``
-(three resource pairs back to back) on the final netlist, at each bin's
-clocks. That run has no cell delays, so glitch power is left out. The drop
-is computed at that power with a 0.70 V supply. Sign-off computed every
-figure of the product and the grade's power. It cannot judge the grade's
-workload (``signoff/pending``), so the grade's drop is the project's
-stand-in (``ir_grade.py``), the product's drop scaled by the larger of the
-period ratio and the power ratio.
+The static drop and the workload power of release 3.0's layout (DEF
+4d24a027) are given in the following table for both bins, from sign-off's
+power and IR drop checks: the grade's from run "3.0.1 power trial"
+(``signoff run --only power,ir`` of the grade's configuration) and the
+product's from run "candidate 3.0". The power is that of the final netlist
+with its parasitics at TT in mode func, with switching activity from the
+simulator's run of the bench run ``workload`` (three resource pairs back
+to back) on the final netlist, at each bin's clocks. That run has no cell
+delays, so glitch power is left out. The drop is computed at that power
+with a 0.70 V supply.
 
-========================  ============================  ===========================  =====
-Figure                    Grade, 833 ps                 Product, 909 ps              Limit
-========================  ============================  ===========================  =====
-Static drop, VDD          at most 1.61% (scaled, est.)  10.3 mV, 1.47% (est.)        2.5%
-Static drop, VSS          at most 1.22% (scaled, est.)  7.81 mV, 1.12% (est.)        2.5%
+========================  ============================  ============================  =====
+Figure                    Grade, 833 ps                 Product, 909 ps               Limit
+========================  ============================  ============================  =====
+Static drop, VDD          11.1 mV, 1.59% (est.)         10.3 mV, 1.47% (est.)         2.5%
+Static drop, VSS          8.48 mV, 1.21% (est.)         7.81 mV, 1.12% (est.)         2.5%
 Worst point, VDD          ``u_accumulator.u_macro``     ``u_accumulator.u_macro``
+Worst point, VSS          ``clkbuf_leaf_4__017056_``    ``clkbuf_leaf_4__017056_``
 Total power               79.75 mW (est.)               74.32 mW (est.)
 Internal                  52.11 mW                      47.75 mW
 Switching                 12.86 mW                      11.78 mW
 Leakage                   1.28 mW                       1.28 mW
+Macros                    43.81 mW                      41.38 mW
+Sequential cells          18.15 mW                      16.64 mW
+Combinational cells       10.11 mW                      9.27 mW
+Clock network             7.68 mW                       7.04 mW
 Macros' stated power      13.50 mW                      13.50 mW
 Length of the workload    111,086 ns                    121,221 ns
-========================  ============================  ===========================  =====
+========================  ============================  ============================  =====
 
-The product's groups are 41.4 mW in the macros, 16.6 mW in sequential
-cells, 9.3 mW in combinational cells and 7.0 mW in the clock network. The
-leakage rose from 1.21 mW in release 2.0 to 1.28 mW, of which the 7,735
-SLVT cells (6.95% of the instances, 580 of them spares) take 0.075 mW at
-TT.
+The groups (macros, sequential, combinational, clock) add up to the total,
+and internal, switching and leakage power are a second split of the same
+total. The grade's drop is 1.08 times the product's, close to its power
+ratio (1.073). Release 3.0 had no sign-off figure for the grade's drop and
+scaled the product's to 1.61%. The leakage rose from 1.21 mW in release
+2.0 to 1.28 mW, of which the 7,735 SLVT cells (6.95% of the instances, 580
+of them spares) take 0.075 mW at TT.
 
 The macro power rests only on the macros' Liberty views and the
 requirements' estimate for each macro (1.0 mW for 128x64, 1.5 mW for 256x64,
