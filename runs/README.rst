@@ -22,7 +22,9 @@ inputs were later committed with the settings that the trial decided
 (``runs/base_2_0.rst``). Rows from "2.0 at 833" on are release 3.0's, timed
 at 833 ps with the grade's configuration unless the row says otherwise
 (``runs/base_3_0.rst``); their commit is the one whose flow inputs they
-ran on.
+ran on. Rows from "power 3.0.1" on are release 3.0.1's, on release 3.0's
+layout; "power 3.0.1" and "metal 3.0.1" ran only the power (and IR drop)
+checks of the grade (``runs/release_3_0_1.rst``).
 
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
@@ -89,6 +91,9 @@ cand 3.0a    d1006a5  Sign-off        +47.0      0           +12.6       0      
 cand 3.0     9d51d9e  Sign-off        +47.0      0           +12.6       0          0       14,859
 3.0 bars     93160bc  Sign-off        +47.0      0           +12.6       0          0       14,859
 3.0 record   93160bc  Sign-off        +47.0      0           +12.6       0          0       14,859
+power 3.0.1  4d56f68  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
+metal 3.0.1  0837c07  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
+cand 3.0.1   c178d60  Sign-off        +47.0      0           +12.6       0          0       14,859
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -127,4 +132,6 @@ release_3_0_paths.rst   Closure path tables of run candidate 3.0 (grade), writte
 base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at 833 ps, SLVT
                         swaps, the core_clk tree's depth and bound, the reg_clk lead, the ECO
                         on the grade's run, the trial metal change, layer RC
+release_3_0_1.rst       Release 3.0.1: the readers of the design file, the grade's power and
+                        IR trial, the metal stage at the grade, the candidate and release runs
 ======================  ==========================================================

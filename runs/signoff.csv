@@ -22,6 +22,7 @@ tomcod_csi_1200,exceptions,4
 tomcod_csi_1200,hold_slack_ns,0.012582
 tomcod_csi_1200,max_delays_ns,0.833
 tomcod_csi_1200,period_ns,0.833
+tomcod_csi_1200,power_mw,79.7528
 tomcod_csi_1200,setup_slack_ns,0.046995
 tomcod_csi_1200,subband_time_ns,18438.5
 tomcod_csi_1200,synth_cells,96158
