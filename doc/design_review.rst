@@ -226,3 +226,34 @@ H2   The metal-only stage's source copy holds     Moderate  The copy gets a grad
      product's targets again, or the root's
      grade file with the unpatched RTL
 ===  ===========================================  ========  ===========================================  ==================================================
+
+8 Cases of the Release 4.0 Change
+=================================
+
+Release 4.0 is new base layers with release 3.0.1's function, with the
+workload power brought down by clock gates in the SRAM wrappers and over
+the lanes' wide enable registers. Its change was reviewed against release
+3.0.1's RTL, clock stage and mutant record before the RTL changed. The
+cases are given in the following table.
+
+===  ===========================================  ========  ===========================================  ==================================================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==================================================
+J1   The full mutant draw catches 26 of 30, the   Serious   Every register under a new gate keeps its    The mutant check run on 4.0's RTL before the
+     fewest that the 85% bar allows, and the                own enable, so a gate enable stuck at 1      layout work (its own run), and the release runs'
+     locked bench admits no new test. A group               changes no register, and a macro gate stuck  mutant check; a new survivor is listed and leaves
+     gate that replaced a register's own enable             at 1 changes only idle RAM pins              the release unsigned
+     would let a gate enable stuck at 1 load
+     values that the next item overwrites
+J2   The clock stage's macro step climbs from     Moderate  The clock stage takes each wrapper's gate    The clock stage's record (insertion at the tree
+     the macro buffer to the mean arrival but               and macro buffer off the tree together and   stage and routed), core_clk insertion at most 330
+     stops at a clock gate, so with a gate in               hangs the gate's clock pin from the climbed  ps and hold of at least 5 ps in each mode at
+     the wrapper the macro pins land a gate                 net; the gate's delay is budgeted in the     sign-off
+     delay late: macro input hold near +2 ps at             insertion bound and in the macro inputs'
+     FF and insertion near the bound                        hold
+J3   Wrapper input registers that load only on    Moderate  Only the address and write data registers    The power report by macro, in which each macro's
+     a request would hold ``ce_q`` at 1 after               take the request as their enable; ``ce_q``,  clock pin power follows its access duty
+     the first access, keep the gate open in                ``we_q`` and ``read_q`` load in every cycle
+     every cycle and lose the saving with no
+     test to see it
+===  ===========================================  ========  ===========================================  ==================================================
