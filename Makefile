@@ -71,7 +71,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-designs check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        designs bench bench-eco ci signoff closure-paths boundary boundary-eco eco eco-probe synth-lanes check-spares clean FORCE
+        designs bench bench-eco ci signoff closure-paths boundary boundary-eco power-split eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
@@ -389,6 +389,11 @@ signoff-eco: $(ECO_OUT)/7_metal.odb $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/design.jso
 RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
 closure-paths:
 	CORE_PERIOD_PS=$(READ_PERIOD_PS) $(PYTHON) flow/reports/closure_paths.py --signoff $(READ_RUN) --run "$(RUN)" --work $(OUT)/closure_paths
+
+# Workload power by group, unit, macro and flop, from the last sign-off run of
+# each configuration
+power-split:
+	$(PYTHON) flow/reports/power_split.py $(addprefix $(BUILD)/signoff/,$(CONFIGS)) --out $(OUT)/reports/power_split.txt
 
 # Worst port slacks of each interface, from the last whole sign-off run of
 # the base layout or of the ECO's
