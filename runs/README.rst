@@ -134,4 +134,7 @@ base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at
                         on the grade's run, the trial metal change, layer RC
 release_3_0_1.rst       Release 3.0.1: the readers of the design file, the grade's power and
                         IR trial, the metal stage at the grade, the candidate and release runs
+power_3_0_1.rst         Workload power of the release 3.0 candidate (product) and the 3.0.1
+                        power trial (grade) by group, unit, macro and flop, and what each
+                        clock gating lever of release 4.0 can give at most
 ======================  ==========================================================
