@@ -4,6 +4,7 @@
 module csi_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Channel stream
   input  logic         ch_valid,
@@ -260,23 +261,25 @@ module csi_ingest (
   assign store_wdata = pending ? word1_data : ch_data[63:0];
 
   csi_sram_256x64 u_store_a (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .ce    (store_ce_a),
-    .we    (store_we),
-    .addr  (store_address),
-    .wdata (store_wdata),
-    .rdata (channel_data_a)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .ce          (store_ce_a),
+    .we          (store_we),
+    .addr        (store_address),
+    .wdata       (store_wdata),
+    .rdata       (channel_data_a)
   );
 
   csi_sram_256x64 u_store_b (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .ce    (store_ce_b),
-    .we    (store_we),
-    .addr  (store_address),
-    .wdata (store_wdata),
-    .rdata (channel_data_b)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .ce          (store_ce_b),
+    .we          (store_we),
+    .addr        (store_address),
+    .wdata       (store_wdata),
+    .rdata       (channel_data_b)
   );
 
 endmodule

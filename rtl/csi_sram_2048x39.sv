@@ -4,6 +4,7 @@
 module csi_sram_2048x39 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [10:0] addr,
@@ -17,10 +18,13 @@ module csi_sram_2048x39 (
   logic [38:0] wdata_q;
   logic        read_q;
   logic [38:0] rd_out;
+  logic        macro_clk;
 
   // ==========================================================================
   // Macro input registers
   // ==========================================================================
+  // ce_q loads in every cycle, because a held ce_q would keep the macro clock
+  // running. Only the address and write data wait for a request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ce_q   <= 1'b0;
@@ -34,9 +38,25 @@ module csi_sram_2048x39 (
   end
 
   always_ff @(posedge clk) begin
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    if (ce) begin
+      addr_q  <= addr;
+      wdata_q <= wdata;
+    end
   end
+
+  // ==========================================================================
+  // Macro clock
+  // ==========================================================================
+  // The gate passes only the edges that sample ce_in high, the only edges on
+  // which the macro acts. Unlike the other gates its enable has no reset
+  // term, because the macro holds nothing that resets and ce_q itself resets
+  // on the free clock.
+  csi_clock_gate u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (ce_q),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
 
   // ==========================================================================
   // Macro
@@ -46,7 +66,7 @@ module csi_sram_2048x39 (
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q)
   );
 

@@ -233,6 +233,7 @@ module tomcod_csi #(
   csi_ingest u_ingest (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .test_enable     (scan_en),
     .ch_valid        (ch_valid),
     .ch_ready        (ch_ready),
     .ch_data         (ch_data),
@@ -356,63 +357,69 @@ module tomcod_csi #(
   // Bank k holds point k / 2 and polarization k mod 2. Read data is shared by
   // projection and every lane.
   csi_sram_128x64 u_bank_a0 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_address[0]),
-    .wdata (projection_bank_wdata[0]),
-    .rdata (bank_rdata[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_address[0]),
+    .wdata       (projection_bank_wdata[0]),
+    .rdata       (bank_rdata[0])
   );
 
   csi_sram_128x64 u_bank_a1 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_address[1]),
-    .wdata (projection_bank_wdata[1]),
-    .rdata (bank_rdata[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_address[1]),
+    .wdata       (projection_bank_wdata[1]),
+    .rdata       (bank_rdata[1])
   );
 
   csi_sram_128x64 u_bank_b0 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_address[2]),
-    .wdata (projection_bank_wdata[2]),
-    .rdata (bank_rdata[2])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_address[2]),
+    .wdata       (projection_bank_wdata[2]),
+    .rdata       (bank_rdata[2])
   );
 
   csi_sram_128x64 u_bank_b1 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_address[3]),
-    .wdata (projection_bank_wdata[3]),
-    .rdata (bank_rdata[3])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_address[3]),
+    .wdata       (projection_bank_wdata[3]),
+    .rdata       (bank_rdata[3])
   );
 
   csi_sram_2048x39 u_cov_a (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (cov_ce[0]),
-    .we    (cov_we[0]),
-    .addr  (cov_address[0]),
-    .wdata (projection_cov_wdata[0]),
-    .rdata (cov_rdata[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (cov_ce[0]),
+    .we          (cov_we[0]),
+    .addr        (cov_address[0]),
+    .wdata       (projection_cov_wdata[0]),
+    .rdata       (cov_rdata[0])
   );
 
   csi_sram_2048x39 u_cov_b (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (cov_ce[1]),
-    .we    (cov_we[1]),
-    .addr  (cov_address[1]),
-    .wdata (projection_cov_wdata[1]),
-    .rdata (cov_rdata[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (cov_ce[1]),
+    .we          (cov_we[1]),
+    .addr        (cov_address[1]),
+    .wdata       (projection_cov_wdata[1]),
+    .rdata       (cov_rdata[1])
   );
 
   // ==========================================================================
@@ -477,13 +484,14 @@ module tomcod_csi #(
   );
 
   csi_sram_64x21 u_accumulator (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (acc_ce),
-    .we    (acc_we),
-    .addr  (acc_address),
-    .wdata (acc_wdata),
-    .rdata (acc_rdata)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (acc_ce),
+    .we          (acc_we),
+    .addr        (acc_address),
+    .wdata       (acc_wdata),
+    .rdata       (acc_rdata)
   );
 
 endmodule
