@@ -6,6 +6,7 @@ module csi_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [63:0] beam_a0,
   input  logic [63:0] beam_a1,
   input  logic [63:0] beam_b0,
@@ -165,6 +166,23 @@ module csi_lane #(
   // ==========================================================================
   // Operand capture
   // ==========================================================================
+  // Each group of enable registers below runs on a clock gate that opens for
+  // the OR of the group's enables, and every register keeps its own enable,
+  // so an extra edge from its gate loads nothing. Stage 2 and 3 load in the
+  // cycle of the second capture and share the capture clock.
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = |{capture_beam, capture_cov_a, capture_cov_b, item_valid,
+                            live[SECOND_CYCLE], live[THIRD_CYCLE]};
+
+  csi_clock_gate u_capture_clock_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
   // Index order of the beam buses: A pol 0, A pol 1, B pol 0, B pol 1
   logic [1:0][3:0][63:0] captured_beam;
   logic [38:0]           captured_word0;
@@ -172,7 +190,7 @@ module csi_lane #(
   logic [16:0]           captured_word2;
   logic [16:0]           captured_lb;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     for (int layer = 0; layer < 2; layer++) begin
       if (capture_beam[layer]) begin
         captured_beam[layer] <= {beam_b1, beam_b0, beam_a1, beam_a0};
@@ -201,7 +219,7 @@ module csi_lane #(
   logic [4:0]  pending_shift;
   logic [15:0] pending_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (item_valid) begin
       pending_rank_a  <= rank_a;
       pending_rank_b  <= rank_b;
@@ -228,8 +246,16 @@ module csi_lane #(
   logic [1:0]            stage1_turn_b;
   logic [4:0]            stage1_shift;
   logic [15:0]           stage1_tag;
+  logic                  load_clk;
 
-  always_ff @(posedge clk) begin
+  csi_clock_gate u_load_clock_gate (
+    .clk         (clk),
+    .enable      (live[LOAD_CYCLE]),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (live[LOAD_CYCLE]) begin
       stage1_beam    <= captured_beam;
       stage1_s1      <= captured_word0[21:0];
@@ -274,7 +300,7 @@ module csi_lane #(
   logic signed [17:0] stage2_bound;
   logic [15:0]        stage2_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (live[SECOND_CYCLE]) begin
       stage2_s1_mantissa <= stage1_s1[15:0];
       stage2_s1_exponent <= stage1_s1[21:16];
@@ -293,7 +319,7 @@ module csi_lane #(
   logic signed [17:0] stage3_bound;
   logic [15:0]        stage3_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (live[THIRD_CYCLE]) begin
       stage3_rank_b <= stage2_rank_b;
       stage3_shift  <= stage2_shift;
@@ -426,7 +452,17 @@ module csi_lane #(
     gram_acc     <= gram_sum;
   end
 
-  always_ff @(posedge clk) begin
+  // Cross term and Gram block results
+  logic cross_clk;
+
+  csi_clock_gate u_cross_clock_gate (
+    .clk         (clk),
+    .enable      (cross_sum_last),
+    .test_enable (test_enable),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
     if (cross_sum_last) begin
       cross_re[cross_sum_phase[3]][cross_sum_phase[2]] <= cross_sum_re;
       cross_im[cross_sum_phase[3]][cross_sum_phase[2]] <= cross_sum_im;
@@ -540,6 +576,22 @@ module csi_lane #(
     if (!whiten_sum_phase[0]) begin
       forward_first <= whiten_product[36:0];
     end
+  end
+
+  // Forward substitution results
+  logic forward_enable;
+  logic forward_clk;
+
+  assign forward_enable = whiten_sum_active && (whiten_sum_phase[3] == 1'b0) && whiten_sum_phase[0];
+
+  csi_clock_gate u_forward_clock_gate (
+    .clk         (clk),
+    .enable      (forward_enable),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
     if (whiten_sum_active && (whiten_sum_phase[3] == 1'b0) && whiten_sum_phase[0]) begin
       if (whiten_sum_phase[1]) begin
         forward_im[whiten_sum_phase[2]] <= forward_total[37:12];
@@ -570,7 +622,17 @@ module csi_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Whitened column registers
+  logic white_clk;
+
+  csi_clock_gate u_white_clock_gate (
+    .clk         (clk),
+    .enable      (white_write),
+    .test_enable (test_enable),
+    .gated_clk   (white_clk)
+  );
+
+  always_ff @(posedge white_clk) begin
     if (white_write && !whiten_sum_phase[0]) begin
       white_re[white_row][white_column] <= white_value;
     end
@@ -712,7 +774,20 @@ module csi_lane #(
   assign scale_shifted  = $signed({scale_d, 16'b0}) >>> scale_shift;
   assign scale_diagonal = scale_d[35] ? 48'd4096 : scale_shifted[47:0] + 48'd4096;
 
-  always_ff @(posedge clk) begin
+  // Diagonals and normalization
+  logic diagonal_enable;
+  logic diagonal_clk;
+
+  assign diagonal_enable = live[DIAGONAL_FIRST] | live[DIAGONAL_SECOND] | live[NORMALIZE_CYCLE];
+
+  csi_clock_gate u_diagonal_clock_gate (
+    .clk         (clk),
+    .enable      (diagonal_enable),
+    .test_enable (test_enable),
+    .gated_clk   (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) begin
     if (live[DIAGONAL_FIRST]) begin
       s11 <= scale_diagonal;
     end
@@ -736,7 +811,7 @@ module csi_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge diagonal_clk) begin
     if (live[NORMALIZE_CYCLE]) begin
       normalize_shift <= (normalize_length > 6'd24) ? 5'(normalize_length - 6'd24) : 5'd0;
     end
@@ -779,7 +854,21 @@ module csi_lane #(
 
   assign det_product = (50'(det_high) <<< 12) + 50'(det_low);
 
-  always_ff @(posedge clk) begin
+  // The score registers reset, so the result clock also runs in reset.
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = live[DET_SUM] | live[DET_SUM + 1] | live[DET_SUM + 2] |
+                         live[CAPACITY_CYCLE] | live[SCORE_CYCLE] | !rst_n;
+
+  csi_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (live[DET_SUM]) begin
       det_value <= det_product;
     end else if (live[DET_SUM + 1] || live[DET_SUM + 2]) begin
@@ -812,7 +901,7 @@ module csi_lane #(
   assign log_signed       = $signed({2'b0, log_result});
   assign normalize_offset = ($signed({15'b0, normalize_shift}) - 20'sd12) <<< 12;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (live[CAPACITY_CYCLE]) begin
       if (!stage3_rank_b) begin
         capacity <= log_signed - 20'sd24576;
@@ -836,7 +925,7 @@ module csi_lane #(
   assign capacity_bound = (capacity_floor > 20'(stage3_bound)) ? capacity_floor : 20'(stage3_bound);
   assign score_sum      = (21'(capacity_bound) <<< 1) - 21'(stage3_bound);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       score     <= '0;
       score_tag <= '0;

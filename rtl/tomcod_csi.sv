@@ -431,6 +431,7 @@ module tomcod_csi #(
     ) u_lane (
       .clk           (lane_clk),
       .rst_n         (core_rst_sync_n),
+      .test_enable   (scan_en),
       .beam_a0       (bank_rdata[0]),
       .beam_a1       (bank_rdata[1]),
       .beam_b0       (bank_rdata[2]),
