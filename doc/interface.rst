@@ -178,7 +178,9 @@ The fields of ID are given in the following table. At LANES = 3, ID reads
 base-layer revision those made in all layers and the metal revision those
 made in metal alone. Release 3.0 builds new base layers with release 2.0's
 function for two speed bins (1.1 and 1.2 GHz) and changes no function, so
-ID reads 0x7C51_1003 in both. The die revision and the speed bin are the
+ID reads 0x7C51_1003 in both. Release 4.0 adds clock gating inside the
+block and changes no function, nothing at the ports or registers included,
+so ID still reads 0x7C51_1003. The die revision and the speed bin are the
 chip's to report. The revisions of every release are listed in the
 specification, section 13.
 

@@ -326,8 +326,10 @@ csi_reset_branch     core_clk   Buffer of the report port's reset branch
 
 Every SRAM wrapper registers its inputs (ce, we, addr, wdata) and the macro's
 read data, so read data is valid 3 cycles after the request is presented and
-a write takes effect 2 cycles after. Internal resets are synchronous and
-active low (``rst_n``), except the gate of ``rpt_valid`` (section 7).
+a write takes effect 2 cycles after. The address and write data registers
+load only with a request, and the others in every cycle. Internal resets
+are synchronous and active low (``rst_n``), except the gate of
+``rpt_valid`` (section 7).
 
 8.2 Lane Interface
 ------------------
@@ -378,10 +380,12 @@ the hypothesis number modulo 64 (6), and one spare bit (bit 0, zero).
 8.4 Clock Gating
 ----------------
 
-Projection and the lanes run on gated copies of ``core_clk``, each from its
-own ``csi_clock_gate``. A gated clock gives a rising edge at the end of every
-cycle in which its enable is high and no other edge. The enables are listed
-in the following table, with the cycles named as in the interface document,
+Projection and the lanes run on gated copies of ``core_clk``, and so do each
+lane's enable registers and every SRAM macro. Each gated clock comes from its
+own ``csi_clock_gate``, whose test input is ``scan_en``, so every gate is open
+in scan shift. A gated clock gives a rising edge at the end of every cycle in
+which its enable is high and no other edge. The unit clocks are listed in the
+following table, with the cycles named as in the interface document,
 section 4 (T is the pair's start and N its number of subbands).
 
 ================  ==================  ================================================
@@ -401,6 +405,62 @@ the cycle before the pair's fourth report is presented. After an ABORT each
 clock keeps its phase until the projection in flight has finished and the
 lanes have drained, and both then stop. In every other cycle both clocks are
 stopped, so an idle core clocks neither projection nor the lanes.
+
+Each SRAM wrapper gates its macro's clock with its registered request
+(``ce_q``). A macro clock therefore gives one edge for each access, at the
+end of the cycle after the request is presented, which is the edge at which
+the macro samples it. The macro acts on no edge at which its chip enable is
+low, so its contents and read data are those of an ungated clock. The macro
+gates have no reset term, because a macro holds nothing that resets and
+``ce_q`` is cleared by the core reset on the free clock. The edges of each
+macro clock are listed in the following table, with the scoring cycles of
+section 8.3 counted modulo 16 for lanes i = 0 to LANES - 1.
+
+==================  =========================================================
+Macro               Edges of its clock
+==================  =========================================================
+Channel store P     One for each word written (two for each stored beat of
+                    point P) and one for each projection read
+Beam bank (P, g)    One for each projection write. While scoring, at the end
+                    of cycle 4i + 1, and of 4i + 2 when P's rank is 2
+                    (3 or 6 edges in 16 cycles)
+Covariance store A  One for each projection write. While scoring, at the end
+                    of cycles 4i + 1, 4i + 2 and 4i + 3 (9 in 16)
+Covariance store B  One for each projection write. While scoring, at the end
+                    of cycle 4i + 1 (3 in 16)
+Accumulator         One for each read and each write of the accumulator loop
+                    (section 3.7), at most two for each item (6 in 16)
+==================  =========================================================
+
+Each lane's enable registers are divided into seven groups, each on a clock
+gated from the lane clock. A group clock is enabled by the OR of its
+registers' own enables, and every register keeps its own enable, so no
+register loads in a cycle in which it did not load before. The groups are
+listed in the following table, with the cycles in which each group clock
+gives an edge while lane i takes an item every 16 cycles (item_valid in
+cycle 4i + 5, all cycles modulo 16).
+
+==========  ====================================  =====  ==========================================
+Group       Registers                             Flops  Edges at the end of cycles
+==========  ====================================  =====  ==========================================
+Capture     Operand captures, item descriptor,    776    4i + 3, 4i + 4 and 4i + 5
+            stage 2 and stage 3 registers
+Load        Stage 1 registers                     635    4i + 6
+Cross       Cross terms and Gram block            240    0, 4, 8 and 12
+Forward     Forward substitution results          104    4i + 1, 4i + 3, 4i + 5 and 4i + 7
+White       Whitened columns                      184    4i + 8 to 4i + 15
+Diagonal    S11, S22 and normalization shift      101    4i + 8, 4i + 9 and 4i + 10
+Result      Determinant, capacity, score and      104    4i + 2, 4i + 3, 4i + 13, 4i + 14 and
+            score tag                                    4i + 15, and every cycle of the
+                                                         synchronized core reset
+==========  ====================================  =====  ==========================================
+
+The result group alone holds registers that reset (the score and its tag),
+so it alone opens in reset. A group clock gives the edges of an item for as
+long as the item is in the lane, so after the last item of a pair it runs
+only for the groups and cycles of the items still in flight. The remaining
+lane registers (the item timeline, the operand and multiplier pipelines and
+the running sums) run on the lane clock.
 
 9 Fixed-Point Accuracy
 ======================
@@ -498,7 +558,8 @@ The following limits of the design are known and not corrected.
   SNR (section 9).
 - The clock gating of section 8.4 is not visible at the ports, and the
   testbench does not reach inside the design, so no test checks it. An
-  enable stuck high would show only in power.
+  enable stuck high would show only in power. That includes the macro and
+  lane group clocks, whose registers and macros keep their own enables.
 - The 24-bit saturation of z2 (section 3.6) is never reached. By the
   Cauchy-Schwarz inequality with \|l21\| <= \|q12\| / q11, the magnitude of
   every z2j part is at most 2 \|a\ :sub:`A,2`\| \|a\ :sub:`B,j`\|, which is
@@ -609,4 +670,10 @@ Release  Base  Metal  Layers changed  Change and reason
                                       cells for metal changes at the faster clock. No
                                       change of function, so ID and its revision
                                       fields are release 2.0's.
+4.0      1     0      All             New base layers with clock gating of every SRAM
+                                      macro by its accesses and of the lanes' enable
+                                      registers by their load cycles (section 8.4),
+                                      to lower the workload power. No change of
+                                      function, so ID and its revision fields are
+                                      release 2.0's.
 =======  ====  =====  ==============  ==================================================
