@@ -30,8 +30,41 @@ proc mean_register_arrival {clock} {
 # ============================================================================
 # A fakeram clock pin loads as much as about 50 flops. It is taken off the
 # net before the tree is built, so that the builder neither balances the
-# macros on a tree of their own nor hangs them on a leaf.
+# macros on a tree of their own nor hangs them on a leaf. A macro clocked
+# through its wrapper's own gate leaves with the gate: the gate's clock pin
+# is taken off instead, since a gate balanced by the builder would put the
+# macro a gate delay after the mean arrival.
+proc wrapper_gate {net} {
+  set gate ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set lib_cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || $loads != 1} {
+    return ""
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return $iterm
+    }
+  }
+  error "clock: gate [$gate getName] has no clock pin"
+}
+
 set macro_clocks {}
+set gated_macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -42,11 +75,19 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    lappend macro_clocks [list $inst $iterm $net]
-    $iterm disconnect
+    set tree_pin $iterm
+    set gated 0
+    set gate_pin [wrapper_gate $net]
+    if {$gate_pin ne ""} {
+      set tree_pin $gate_pin
+      set gated 1
+      incr gated_macros
+    }
+    lappend macro_clocks [list $inst $iterm [$tree_pin getNet] $tree_pin $gated]
+    $tree_pin disconnect
   }
 }
-puts "clock: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "clock: [llength $macro_clocks] macro clock pins taken off the tree, $gated_macros of them with their gates"
 if {[llength $macro_clocks] == 0} {
   error "clock: no macro clock pin found"
 }
@@ -291,8 +332,8 @@ proc parent_net {net} {
 # the tree while that brings the macro nearer the mean register arrival.
 set macro_buffer_cell [lindex $::setup(clock_buffers) 0]
 foreach entry $macro_clocks {
-  lassign $entry inst iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign $entry inst iterm net tree_pin gated
+  lassign [$tree_pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 1e30
   foreach leaf_input [leaf_inputs $net] {
@@ -304,21 +345,24 @@ foreach entry $macro_clocks {
     }
   }
   set source [expr {$nearest eq "" ? $net : [$nearest getNet]}]
-  $iterm connect $source
+  $tree_pin connect $source
 
-  # Outside the macro, beside the pin
+  # Outside the macro, beside the pin, or beside the wrapper's gate
   set macro_box [$inst getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+  if {$gated} {
+    set buffer_x [expr {$pin_x / double($dbu)}]
+  } elseif {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set buffer_x [expr {[$macro_box xMin] / double($dbu) - 2.0}]
   } else {
     set buffer_x [expr {[$macro_box xMax] / double($dbu) + 2.0}]
   }
   set macro_pin [$inst getName]/[[$iterm getMTerm] getName]
-  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $macro_pin] \
+  set load_pin [[$tree_pin getInst] getName]/[[$tree_pin getMTerm] getName]
+  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $load_pin] \
     -location [list $buffer_x [expr {$pin_y / double($dbu)}]] \
     -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
   set buffer_input ""
-  foreach driver [[$iterm getNet] getITerms] {
+  foreach driver [[$tree_pin getNet] getITerms] {
     if {[$driver isOutputSignal]} {
       foreach input [[$driver getInst] getITerms] {
         if {[$input isInputSignal]} {
