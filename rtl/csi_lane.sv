@@ -5,6 +5,8 @@ module csi_lane #(
   parameter int LANE_INDEX = 0
 ) (
   input  logic        clk,
+  input  logic        group_clk,
+  input  logic        lane_enable,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic [63:0] beam_a0,
@@ -169,7 +171,10 @@ module csi_lane #(
   // Each group of enable registers below runs on a clock gate that opens for
   // the OR of the group's enables, and every register keeps its own enable,
   // so an extra edge from its gate loads nothing. Stage 2 and 3 load in the
-  // cycle of the second capture and share the capture clock.
+  // cycle of the second capture and share the capture clock. The group gates
+  // take the free clock with the lane clock's enable in theirs, which gives
+  // the edges of a group gate under the lane gate with one gate level less
+  // on the tree.
   logic capture_enable;
   logic capture_clk;
 
@@ -177,8 +182,8 @@ module csi_lane #(
                             live[SECOND_CYCLE], live[THIRD_CYCLE]};
 
   csi_clock_gate u_capture_clock_gate (
-    .clk         (clk),
-    .enable      (capture_enable),
+    .clk         (group_clk),
+    .enable      (lane_enable & capture_enable),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );
@@ -249,8 +254,8 @@ module csi_lane #(
   logic                  load_clk;
 
   csi_clock_gate u_load_clock_gate (
-    .clk         (clk),
-    .enable      (live[LOAD_CYCLE]),
+    .clk         (group_clk),
+    .enable      (lane_enable & live[LOAD_CYCLE]),
     .test_enable (test_enable),
     .gated_clk   (load_clk)
   );
@@ -456,8 +461,8 @@ module csi_lane #(
   logic cross_clk;
 
   csi_clock_gate u_cross_clock_gate (
-    .clk         (clk),
-    .enable      (cross_sum_last),
+    .clk         (group_clk),
+    .enable      (lane_enable & cross_sum_last),
     .test_enable (test_enable),
     .gated_clk   (cross_clk)
   );
@@ -585,8 +590,8 @@ module csi_lane #(
   assign forward_enable = whiten_sum_active && (whiten_sum_phase[3] == 1'b0) && whiten_sum_phase[0];
 
   csi_clock_gate u_forward_clock_gate (
-    .clk         (clk),
-    .enable      (forward_enable),
+    .clk         (group_clk),
+    .enable      (lane_enable & forward_enable),
     .test_enable (test_enable),
     .gated_clk   (forward_clk)
   );
@@ -626,8 +631,8 @@ module csi_lane #(
   logic white_clk;
 
   csi_clock_gate u_white_clock_gate (
-    .clk         (clk),
-    .enable      (white_write),
+    .clk         (group_clk),
+    .enable      (lane_enable & white_write),
     .test_enable (test_enable),
     .gated_clk   (white_clk)
   );
@@ -781,8 +786,8 @@ module csi_lane #(
   assign diagonal_enable = live[DIAGONAL_FIRST] | live[DIAGONAL_SECOND] | live[NORMALIZE_CYCLE];
 
   csi_clock_gate u_diagonal_clock_gate (
-    .clk         (clk),
-    .enable      (diagonal_enable),
+    .clk         (group_clk),
+    .enable      (lane_enable & diagonal_enable),
     .test_enable (test_enable),
     .gated_clk   (diagonal_clk)
   );
@@ -862,8 +867,8 @@ module csi_lane #(
                          live[CAPACITY_CYCLE] | live[SCORE_CYCLE] | !rst_n;
 
   csi_clock_gate u_result_clock_gate (
-    .clk         (clk),
-    .enable      (result_enable),
+    .clk         (group_clk),
+    .enable      (lane_enable & result_enable),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );

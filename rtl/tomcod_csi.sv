@@ -172,11 +172,14 @@ module tomcod_csi #(
   // Both enables include the core reset, so the gated registers see the
   // clock edges that reset them.
   logic lane_clk;
+  logic lane_clock_enable;
   logic projection_clk;
+
+  assign lane_clock_enable = scoring_phase | core_reset_active;
 
   csi_clock_gate u_lane_clock_gate (
     .clk         (core_clk),
-    .enable      (scoring_phase | core_reset_active),
+    .enable      (lane_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -430,6 +433,8 @@ module tomcod_csi #(
       .LANE_INDEX (lane)
     ) u_lane (
       .clk           (lane_clk),
+      .group_clk     (core_clk),
+      .lane_enable   (lane_clock_enable),
       .rst_n         (core_rst_sync_n),
       .test_enable   (scan_en),
       .beam_a0       (bank_rdata[0]),
