@@ -30,10 +30,13 @@ proc mean_register_arrival {clock} {
 # ============================================================================
 # A fakeram clock pin loads as much as about 50 flops. It is taken off the
 # net before the tree is built, so that the builder neither balances the
-# macros on a tree of their own nor hangs them on a leaf. A macro clocked
-# through its wrapper's own gate leaves with the gate: the gate's clock pin
-# is taken off instead, since a gate balanced by the builder would put the
-# macro a gate delay after the mean arrival.
+# macros on a tree of their own nor hangs them on a leaf. A macro behind its
+# wrapper's own clock gate stays: the builder sizes the gate for the macro
+# pin and balances the gate with the time behind it, so that the macro pin
+# lands at the tree's latency. Taking gate and buffer off together and
+# hanging them from the climbed net put the macros on nets two levels above
+# the leaves, whose wires slowed every branch below (latest pin 349 to 358
+# ps on the 4.0 trials, against 323 ps with the builder).
 proc wrapper_gate {net} {
   set gate ""
   set loads 0
@@ -47,24 +50,11 @@ proc wrapper_gate {net} {
       }
     }
   }
-  if {$gate eq "" || $loads != 1} {
-    return ""
-  }
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      return $iterm
-    }
-  }
-  error "clock: gate [$gate getName] has no clock pin"
+  return [expr {$loads == 1 ? $gate : ""}]
 }
 
 set macro_clocks {}
-set gated_macros 0
+set gated_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -75,20 +65,16 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    set tree_pin $iterm
-    set gated 0
-    set gate_pin [wrapper_gate $net]
-    if {$gate_pin ne ""} {
-      set tree_pin $gate_pin
-      set gated 1
-      incr gated_macros
+    if {[wrapper_gate $net] ne ""} {
+      lappend gated_macros [get_full_name $pin]
+      continue
     }
-    lappend macro_clocks [list $inst $iterm [$tree_pin getNet] $tree_pin $gated]
-    $tree_pin disconnect
+    lappend macro_clocks [list $inst $iterm $net]
+    $iterm disconnect
   }
 }
-puts "clock: [llength $macro_clocks] macro clock pins taken off the tree, $gated_macros of them with their gates"
-if {[llength $macro_clocks] == 0} {
+puts "clock: [llength $macro_clocks] macro clock pins taken off the tree, [llength $gated_macros] behind their gates"
+if {[llength $macro_clocks] + [llength $gated_macros] == 0} {
   error "clock: no macro clock pin found"
 }
 
@@ -332,8 +318,8 @@ proc parent_net {net} {
 # the tree while that brings the macro nearer the mean register arrival.
 set macro_buffer_cell [lindex $::setup(clock_buffers) 0]
 foreach entry $macro_clocks {
-  lassign $entry inst iterm net tree_pin gated
-  lassign [$tree_pin getAvgXY] found pin_x pin_y
+  lassign $entry inst iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 1e30
   foreach leaf_input [leaf_inputs $net] {
@@ -345,24 +331,21 @@ foreach entry $macro_clocks {
     }
   }
   set source [expr {$nearest eq "" ? $net : [$nearest getNet]}]
-  $tree_pin connect $source
+  $iterm connect $source
 
-  # Outside the macro, beside the pin, or beside the wrapper's gate
+  # Outside the macro, beside the pin
   set macro_box [$inst getBBox]
-  if {$gated} {
-    set buffer_x [expr {$pin_x / double($dbu)}]
-  } elseif {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set buffer_x [expr {[$macro_box xMin] / double($dbu) - 2.0}]
   } else {
     set buffer_x [expr {[$macro_box xMax] / double($dbu) + 2.0}]
   }
   set macro_pin [$inst getName]/[[$iterm getMTerm] getName]
-  set load_pin [[$tree_pin getInst] getName]/[[$tree_pin getMTerm] getName]
-  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $load_pin] \
+  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $macro_pin] \
     -location [list $buffer_x [expr {$pin_y / double($dbu)}]] \
     -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
   set buffer_input ""
-  foreach driver [[$tree_pin getNet] getITerms] {
+  foreach driver [[$iterm getNet] getITerms] {
     if {[$driver isOutputSignal]} {
       foreach input [[$driver getInst] getITerms] {
         if {[$input isInputSignal]} {
@@ -423,6 +406,12 @@ foreach entry $macro_clocks {
   set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
   puts [format "clock: %s clocked from %s by %s, %+.1f ps from the mean arrival" \
     [$inst getName] [$best_net getName] [$best_master getName] [expr {$arrival - $core_mean}]]
+}
+foreach macro_pin $gated_macros {
+  set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+  set gate [wrapper_gate [[$block findITerm $macro_pin] getNet]]
+  puts [format "clock: %s behind %s (%s), %+.1f ps from the mean arrival" $macro_pin [$gate getName] \
+    [[$gate getMaster] getName] [expr {$arrival - $core_mean}]]
 }
 estimate_parasitics -placement
 assign_ndr -ndr $clock_ndr -all_clocks
