@@ -409,9 +409,14 @@ foreach entry $macro_clocks {
 }
 foreach macro_pin $gated_macros {
   set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
-  set gate [wrapper_gate [[$block findITerm $macro_pin] getNet]]
-  puts [format "clock: %s behind %s (%s), %+.1f ps from the mean arrival" $macro_pin [$gate getName] \
-    [[$gate getMaster] getName] [expr {$arrival - $core_mean}]]
+  set driver "none"
+  foreach iterm [[[$block findITerm $macro_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+    }
+  }
+  puts [format "clock: %s driven by %s, %+.1f ps from the mean arrival" $macro_pin $driver \
+    [expr {$arrival - $core_mean}]]
 }
 estimate_parasitics -placement
 assign_ndr -ndr $clock_ndr -all_clocks
