@@ -433,9 +433,11 @@ Accumulator         One for each read and each write of the accumulator loop
 ==================  =========================================================
 
 Each lane's enable registers are divided into seven groups, each on a clock
-gated from the lane clock. A group clock is enabled by the OR of its
-registers' own enables, and every register keeps its own enable, so no
-register loads in a cycle in which it did not load before. The groups are
+of its own. A group clock is gated from ``core_clk`` and enabled by the
+lane clock's enable and the OR of its registers' own enables, so it gives
+the edges of a group gate under the lane clock with one gate less on the
+clock tree. Every register keeps its own enable, so no register loads in a
+cycle in which it did not load before. The groups are
 listed in the following table, with the cycles in which each group clock
 gives an edge while lane i takes an item every 16 cycles (item_valid in
 cycle 4i + 5, all cycles modulo 16).
