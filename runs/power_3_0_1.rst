@@ -24,7 +24,7 @@ Short name   Configuration    Period  power_mw  Run
 ===========  ===============  ======  ========  =====================================================================
 product 3.0  tomcod_csi       909 ps  74.321    release 3.0 candidate (product)
 grade trial  tomcod_csi_1200  833 ps  79.753    3.0.1 power trial (grade, signoff --only power,ir on DEF 4d24a027)
-3.0.1        both             both    not run   release 3.0.1 candidate, not yet run
+3.0.1        both             both    both      candidate 3.0.1 (commit c178d60), both configurations
 ===========  ===============  ======  ========  =====================================================================
 
 Every figure below comes from one of the run folders in the following
@@ -34,18 +34,19 @@ table. The grade trial ran with the grade's own design file of commit
 ===========  ==================================================================
 Short name   Run folder
 ===========  ==================================================================
-product 3.0  ``/var/cache/tomcod/cand31_build/signoff/tomcod_csi``
-grade trial  ``/var/cache/tomcod/t301/only_power_ir``
-3.0.1        ``/var/cache/tomcod/cand301_build/signoff/tomcod_csi_1200`` and
-             ``tomcod_csi`` beside it, not yet run
+product 3.0  ``build/signoff/tomcod_csi`` of run candidate 3.0's clone
+grade trial  the ``--out`` folder of run "3.0.1 power trial"
+3.0.1        ``build/signoff/tomcod_csi_1200`` and ``build/signoff/tomcod_csi``
+             of run candidate 3.0.1's clone
 ===========  ==================================================================
 
 The command was the following, and it ended with ``PASS power_split: 2
 run(s), every group sum within 0.5% of power_mw`` in about 15 s on one
 core::
 
-    python3 flow/reports/power_split.py /var/cache/tomcod/cand31_build/signoff/tomcod_csi \
-        /var/cache/tomcod/t301/only_power_ir --out FILE
+    python3 flow/reports/power_split.py PRODUCT_3_0_RUN GRADE_TRIAL_RUN --out FILE
+
+On candidate 3.0.1's two run folders it passed in about 11 s.
 
 2 Split
 =======
@@ -78,14 +79,14 @@ section "Release 4.0: Power Recovery".
 ===============  =============  ===========  ===========  ===========  =============
 Group            Estimate       Product 3.0  Grade trial  3.0.1 grade  3.0.1 product
 ===============  =============  ===========  ===========  ===========  =============
-macro clock pin  26.60               26.634       29.064  not yet run  not yet run
-macro stated     14.66               14.743       14.751  not yet run  not yet run
-sequential       16.60               16.637       18.153  not yet run  not yet run
-clock            7.00                 7.035        7.677  not yet run  not yet run
-combinational    9.30                 9.271       10.108  not yet run  not yet run
-sum              74.16               74.321       79.753  not yet run  not yet run
-power_mw         74.32               74.321       79.753  not yet run  not yet run
-leakage inside   1.16 (macros)        1.284        1.284  not yet run  not yet run
+macro clock pin  26.60               26.634       29.064       29.064         26.634
+macro stated     14.66               14.743       14.751       14.751         14.743
+sequential       16.60               16.637       18.153       18.153         16.637
+clock            7.00                 7.035        7.677        7.677          7.035
+combinational    9.30                 9.271       10.108       10.108          9.271
+sum              74.16               74.321       79.753       79.753         74.321
+power_mw         74.32               74.321       79.753       79.753         74.321
+leakage inside   1.16 (macros)        1.284        1.284        1.284          1.284
 ===============  =============  ===========  ===========  ===========  =============
 
 The split confirms the estimate to within 0.09 mW in every group at
@@ -195,11 +196,13 @@ up to 8.57 mW at 909 ps. Outside the lanes, ingest (0.36 mW) and select
 (0.41 mW) pass the 0.3 mW that a free-running register group must give to
 be gated, and the sequencer (0.24 mW) does not.
 
-7 Not Run
-=========
+7 Limits of the Split
+=====================
 
-The release 3.0.1 candidate has not run, so its columns are empty. Its
-figures come from ``make power-split`` on its two run folders. The lanes'
+The candidate 3.0.1 columns come from the script on that run's two
+folders. Its groups, units and macros are those of the product 3.0 and
+grade trial runs to the last digit printed, as the layout and the
+workload are the same. The lanes'
 enable registers were not traced to their load cycles, so the lane lever
 is a bound, with only the busiest bit's output changes as a lower bound on
 how often a register loads. The clock tree's power was not split by the
