@@ -82,10 +82,12 @@ CLOCK_INVERTERS = [
      "LVT x8 to x13, the strongest plain inverters below x16"),
 ]
 CLOCK_ROOT = ("BUFx16f_ASAP7_75t_L", "strongest clock buffer of the list, at the southwest corner")
-REG_CLK_LEAD = (14.1, "drift of reg_clk against core_clk at the crossing registers from the clock tree stage "
-                      "(estimate after the tree) to the routed layout (extracted, SS): +8.1 ps in the first release 2.0 "
-                      "trial, +14.1 ps in release 3.0 trial A at 833 ps (core_clk side -14.0 ps, reg_clk side +0.1 ps, "
-                      "flow/reports/crossing_drift.tcl), whose routed worst crossing skew was -16.0 ps with a lead of 8.1")
+REG_CLK_LEAD = (5.2, "drift of reg_clk against core_clk at the crossing registers from the clock tree stage "
+                     "(estimate after the tree) to the routed layout (extracted, SS): +8.1 ps in the first release 2.0 "
+                     "trial, +14.1 ps in release 3.0 trial A at 833 ps, +5.2 ps in the release 4.0 trial with the "
+                     "clock gates (core_clk side -4.1 ps, reg_clk side +1.1 ps, flow/reports/crossing_drift.tcl), "
+                     "whose routed crossing skews with a lead of 14.1 were -19.6 to +8.7 ps at SS and -20.4 to "
+                     "+13.0 ps at FF")
 
 # Percent of the cells' 320 ps slew limit that electrical repair keeps in hand
 SLEW_MARGIN = (55, "repair holds estimated slews to 144 ps, about a sixth of the 909 ps period; in passes 3 "
