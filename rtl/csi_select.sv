@@ -7,6 +7,7 @@ module csi_select #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   report_rst_n,
+  input  logic                   test_enable,
 
   // Lane scores
   input  logic [LANES-1:0]       score_valid,
@@ -69,9 +70,19 @@ module csi_select #(
     end
   end
 
+  // Arrival clock
+  logic arrival_clk;
+
+  csi_clock_gate u_arrival_clock_gate (
+    .clk         (clk),
+    .enable      (merged_valid),
+    .test_enable (test_enable),
+    .gated_clk   (arrival_clk)
+  );
+
   // The item stays here until the next score, at least 4 cycles later, so the
   // loop below reads its fields from this register in every stage.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge arrival_clk) begin
     if (merged_valid) begin
       arrival_score_q <= merged_score;
       arrival_tag_q   <= merged_tag[15:1];
@@ -145,6 +156,7 @@ module csi_select #(
   logic        push_q;
   logic        pair_end_q;
   logic [1:0]  push_combination_q;
+  logic        compare_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,7 +166,15 @@ module csi_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Compare clock
+  csi_clock_gate u_compare_clock_gate (
+    .clk         (clk),
+    .enable      (loop_compare | compare_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (loop_compare) begin
       compare_score_q        <= loop_result;
       compare_hypothesis_q   <= {item_block, item_hypothesis};
@@ -167,7 +187,7 @@ module csi_select #(
 
   // Hypotheses arrive in increasing order, so a strictly greater score keeps
   // the lowest hypothesis number among equals.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     if (compare_valid_q && (compare_first_q || compare_score_q > best_score_q)) begin
       best_score_q      <= compare_score_q;
       best_hypothesis_q <= compare_hypothesis_q;
@@ -184,7 +204,7 @@ module csi_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     if (compare_valid_q) begin
       push_combination_q <= compare_combination_q;
     end
@@ -203,6 +223,7 @@ module csi_select #(
   logic             report_pop;
   logic [3:0]       report_load;
   logic [52:0]      report_new;
+  logic             report_clk;
 
   assign report_push = push_q & scoring_active & ~flush;
   assign report_pop  = rpt_valid & rpt_ready;
@@ -238,7 +259,16 @@ module csi_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A pop needs a presented report, so the entry clock opens on rpt_valid_q
+  // in its place, which keeps the late rpt_ready off the gate's enable.
+  csi_clock_gate u_report_clock_gate (
+    .clk         (clk),
+    .enable      (report_push | rpt_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     for (int entry = 0; entry < 4; entry++) begin
       if (report_load[entry]) begin
         report_entry_q[entry] <= report_new;

@@ -469,6 +469,7 @@ module tomcod_csi #(
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .report_rst_n        (report_rst_n),
+    .test_enable         (scan_en),
     .score_valid         (score_valid),
     .score               (score),
     .score_tag           (score_tag),
