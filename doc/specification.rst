@@ -380,13 +380,14 @@ the hypothesis number modulo 64 (6), and one spare bit (bit 0, zero).
 8.4 Clock Gating
 ----------------
 
-Projection and the lanes run on gated copies of ``core_clk``, and so do each
-lane's enable registers and every SRAM macro. Each gated clock comes from its
-own ``csi_clock_gate``, whose test input is ``scan_en``, so every gate is open
-in scan shift. A gated clock gives a rising edge at the end of every cycle in
-which its enable is high and no other edge. The unit clocks are listed in the
-following table, with the cycles named as in the interface document,
-section 4 (T is the pair's start and N its number of subbands).
+Projection and the lanes run on gated copies of ``core_clk``, and so do the
+enable registers of each lane and of select, and every SRAM macro. Each gated
+clock comes from its own ``csi_clock_gate``, whose test input is ``scan_en``,
+so every gate is open in scan shift. A gated clock gives a rising edge at the
+end of every cycle in which its enable is high and no other edge. The unit
+clocks are listed in the following table, with the cycles named as in the
+interface document, section 4 (T is the pair's start and N its number of
+subbands).
 
 ================  ==================  ================================================
 Clock             Registers           Runs in
@@ -463,6 +464,34 @@ long as the item is in the lane, so after the last item of a pair it runs
 only for the groups and cycles of the items still in flight. The remaining
 lane registers (the item timeline, the operand and multiplier pipelines and
 the running sums) run on the lane clock.
+
+Select's enable registers are divided into three groups, each on a clock
+gated from ``core_clk`` and enabled by the OR of its registers' own
+enables, and every register keeps its own enable as in the lanes. The report
+clock takes ``rpt_valid_q`` (a report held in the buffer) in place of the
+pop, so that ``rpt_ready``, which arrives late from its port, does not reach
+a gate's enable. No register of these groups resets, so none of them runs in reset.
+The groups are listed in the following table, with the cycles in which each
+group clock gives an edge counted from cycle S, in which a lane's
+``score_valid`` is high.
+
+======  ========  ====================================  =====  ==========================================
+Unit    Group     Registers                             Flops  Edges at the end of cycles
+======  ========  ====================================  =====  ==========================================
+Select  Arrival   Score and tag of the item             33     S
+Select  Compare   Compare stage, best score and         69     S + 4 and S + 5, for a score of the last
+                  hypothesis, combination of the push          subband of its block
+Select  Report    Report buffer entries                 212    Every cycle in which a report enters the
+                                                               buffer or the buffer holds a report
+======  ========  ====================================  =====  ==========================================
+
+The remaining select registers (valid bits, the loop's pipeline, the push
+flags and the report count) load in every cycle and run on the free clock.
+The registers of ingest, the sequencer and the register file are not gated.
+Every wide enable of ingest follows ``ch_valid`` in the same cycle. A gate's
+enable must settle by the gate's clock pin, which the tree reaches before
+the flops, and the gate's latch needs the longer setup, so a gate there would
+take time from the channel input's setup.
 
 9 Fixed-Point Accuracy
 ======================
@@ -560,8 +589,9 @@ The following limits of the design are known and not corrected.
   SNR (section 9).
 - The clock gating of section 8.4 is not visible at the ports, and the
   testbench does not reach inside the design, so no test checks it. An
-  enable stuck high would show only in power. That includes the macro and
-  lane group clocks, whose registers and macros keep their own enables.
+  enable stuck high would show only in power. That includes the macro clocks
+  and the group clocks of the lanes and select, whose registers and macros
+  keep their own enables.
 - The 24-bit saturation of z2 (section 3.6) is never reached. By the
   Cauchy-Schwarz inequality with \|l21\| <= \|q12\| / q11, the magnitude of
   every z2j part is at most 2 \|a\ :sub:`A,2`\| \|a\ :sub:`B,j`\|, which is
@@ -673,8 +703,9 @@ Release  Base  Metal  Layers changed  Change and reason
                                       change of function, so ID and its revision
                                       fields are release 2.0's.
 4.0      1     0      All             New base layers with clock gating of every SRAM
-                                      macro by its accesses and of the lanes' enable
-                                      registers by their load cycles (section 8.4),
+                                      macro by its accesses and of the enable registers
+                                      of the lanes and select by their load cycles
+                                      (section 8.4),
                                       to lower the workload power. No change of
                                       function, so ID and its revision fields are
                                       release 2.0's.
