@@ -94,6 +94,7 @@ cand 3.0     9d51d9e  Sign-off        +47.0      0           +12.6       0      
 power 3.0.1  4d56f68  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
 metal 3.0.1  0837c07  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
 cand 3.0.1   c178d60  Sign-off        +47.0      0           +12.6       0          0       14,859
+3.0.1 bars   b6e573d  Sign-off        +47.0      0           +12.6       0          0       14,859
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records

@@ -26,6 +26,11 @@ Run                 Commit          Command
                                     ``signoff run signoff/tomcod_csi_1200_eco.toml -j 4 --only power
                                     --out FOLDER``
 candidate 3.0.1     c178d60         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` (candidate)
+3.0.1 bars          b6e573d         ``make final views THREADS=4``, then ``signoff run signoff/NAME.toml
+                                    -j 4 --release --out FOLDER`` for both configurations side by side
+3.0.1 record        b6e573d         ``make final views THREADS=4`` beside the bars runs, then ``make
+                                    signoff THREADS=4 SIGNOFF_ARGS=--record`` once they had ended, and
+                                    ``git diff runs/signoff.csv``
 ==================  ==============  ====================================================================
 
 2 Readers of the Design File
@@ -134,3 +139,22 @@ Mutants, all / control          26 of 30 / 19 of 20     26 of 30 / 19 of 20
 rtl check                       2,043 of 50,407 points  as the grade
                                 on random cycles
 ==============================  ======================  ======================
+
+6 Release Runs
+==============
+
+Release 3.0.1 is commit b6e573d, which holds the candidate's figures and
+differs from the candidate's commit in documents, records and
+``runs/signoff.csv`` alone. On a clean clone of it beside the lock, with an
+empty HOME, ``make final views`` rebuilt DEF 4d24a027, and the release runs
+of both configurations, side by side with four threads each, gave SIGNOFF
+PASS with the lock and the record checks passing (run "3.0.1 bars")::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tomcod_csi_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's record has 17 items against the product's 16, the added one
+being its ``power_mw``.
