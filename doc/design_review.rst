@@ -250,7 +250,9 @@ J2   The clock stage's macro step climbs from     Moderate  The clock stage take
      stops at a clock gate, so with a gate in               hangs the gate's clock pin from the climbed  ps and hold of at least 5 ps in each mode at
      the wrapper the macro pins land a gate                 net; the gate's delay is budgeted in the     sign-off
      delay late: macro input hold near +2 ps at             insertion bound and in the macro inputs'
-     FF and insertion near the bound                        hold
+     FF and insertion near the bound                        hold. Replaced after the 4.0 trials: the
+                                                            gate stays on the tree, and the builder
+                                                            balances it with the time behind it
 J3   Wrapper input registers that load only on    Moderate  Only the address and write data registers    The power report by macro, in which each macro's
      a request would hold ``ce_q`` at 1 after               take the request as their enable; ``ce_q``,  clock pin power follows its access duty
      the first access, keep the gate open in                ``we_q`` and ``read_q`` load in every cycle
