@@ -24,7 +24,10 @@ at 833 ps with the grade's configuration unless the row says otherwise
 (``runs/base_3_0.rst``); their commit is the one whose flow inputs they
 ran on. Rows from "power 3.0.1" on are release 3.0.1's, on release 3.0's
 layout; "power 3.0.1" and "metal 3.0.1" ran only the power (and IR drop)
-checks of the grade (``runs/release_3_0_1.rst``).
+checks of the grade (``runs/release_3_0_1.rst``). Rows from "mut 4.0a" on
+are release 4.0's trials (``runs/base_4_0.rst``); "4.0 t1" and "4.0 t2"
+stopped at the clock tree stage's insertion bound, and the area of "4.0
+t5" is the flow's final figure less the macros.
 
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 Run          Commit   Stage reached   WNS (ps)   TNS (ps)    Hold (ps)   Overflow   DRC     Area (um2)
@@ -95,6 +98,14 @@ power 3.0.1  4d56f68  Sign-off part   n/a        n/a         n/a         n/a    
 metal 3.0.1  0837c07  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
 cand 3.0.1   c178d60  Sign-off        +47.0      0           +12.6       0          0       14,859
 3.0.1 bars   b6e573d  Sign-off        +47.0      0           +12.6       0          0       14,859
+mut 4.0a     b262a9c  Bench           n/a        n/a         n/a         n/a        n/a     n/a
+mut 4.0b     8ef9eff  Bench           n/a        n/a         n/a         n/a        n/a     n/a
+mut 4.0c     9feafd0  Bench           n/a        n/a         n/a         n/a        n/a     n/a
+4.0 t1       4b9f4fc  Clock tree      n/a        n/a         n/a         n/a        n/a     n/a
+4.0 t2       8ef9eff  Clock tree      n/a        n/a         n/a         n/a        n/a     n/a
+4.0 t3       6e61764  Sign-off part   +44.2      0           +10.0       n/a        0       n/a
+4.0 t4       84d0e4e  Sign-off part   +43.4      0           +9.4        n/a        0       n/a
+4.0 t5       c2f424b  Sign-off part   +46.0      0           +10.4       4          0       15,619
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -135,6 +146,8 @@ base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at
                         on the grade's run, the trial metal change, layer RC
 release_3_0_1.rst       Release 3.0.1: the readers of the design file, the grade's power and
                         IR trial, the metal stage at the grade, the candidate and release runs
+base_4_0.rst            Release 4.0's trials: mutants on the gated RTL, the clock stage with
+                        the wrapper gates, the trial layouts' power and clocks, the reg_clk lead
 power_3_0_1.rst         Workload power of the release 3.0 candidate (product) and the 3.0.1
                         power trial (grade) by group, unit, macro and flop, and what each
                         clock gating lever of release 4.0 can give at most
