@@ -98,6 +98,7 @@ power 3.0.1  4d56f68  Sign-off part   n/a        n/a         n/a         n/a    
 metal 3.0.1  0837c07  Sign-off part   n/a        n/a         n/a         n/a        n/a     14,859
 cand 3.0.1   c178d60  Sign-off        +47.0      0           +12.6       0          0       14,859
 3.0.1 bars   b6e573d  Sign-off        +47.0      0           +12.6       0          0       14,859
+3.0.1 rec    b6e573d  Sign-off        +47.0      0           +12.6       0          0       14,859
 mut 4.0a     b262a9c  Bench           n/a        n/a         n/a         n/a        n/a     n/a
 mut 4.0b     8ef9eff  Bench           n/a        n/a         n/a         n/a        n/a     n/a
 mut 4.0c     9feafd0  Bench           n/a        n/a         n/a         n/a        n/a     n/a

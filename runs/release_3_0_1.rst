@@ -158,3 +158,16 @@ PASS with the lock and the record checks passing (run "3.0.1 bars")::
 
 The grade's record has 17 items against the product's 16, the added one
 being its ``power_mw``.
+
+The second record run ran on another clean clone of b6e573d beside the
+lock (run "3.0.1 record"). Its ``make final views`` ran beside the bars
+runs, and its ``make signoff SIGNOFF_ARGS=--record`` once they had ended.
+Both configurations gave SIGNOFF PASS with 28 checks, the stage-margin
+check and the project's own checks passed (8 of 8), the DEF was 4d24a027
+again, and ``git status`` showed no change: the recorded figures of both
+configurations were byte-identical to the candidate's::
+
+    SIGNOFF PASS tomcod_csi_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomcod_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS stage_margins: sign-off setup slack 47.0 ps; worst stage drt, drift -0.9 ps against 0 ps margin
+    checks: 8 passed, 0 failed
