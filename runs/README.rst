@@ -107,6 +107,7 @@ mut 4.0c     9feafd0  Bench           n/a        n/a         n/a         n/a    
 4.0 t3       6e61764  Sign-off part   +44.2      0           +10.0       n/a        0       n/a
 4.0 t4       84d0e4e  Sign-off part   +43.4      0           +9.4        n/a        0       n/a
 4.0 t5       c2f424b  Sign-off part   +46.0      0           +10.4       4          0       15,619
+4.0 so       62f3835  Sign-off        +46.0      0           +10.4       4          0       15,454
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
