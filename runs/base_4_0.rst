@@ -214,7 +214,8 @@ cycles (lane accumulators), placed instances 119,264 (3.0.1: 111,345) and
 worst drift -3.5 ps at detailed route), and so did the views check (61 of
 61) and the own clock-tree, SLVT, utilization and layer RC checks (mean
 path-delay error +1.45%, most optimistic path 13.4 ps). The scan shift and
-spare checks of that run had not ended when this record was written. A candidate run with ``--record``
+spare checks passed too, so the project's own checks passed 8 of 8, and
+``make signoff`` ended with an error for the record check alone. A candidate run with ``--record``
 writes release 4.0's figures, after which the record check compares
 with them.
 
