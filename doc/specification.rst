@@ -493,6 +493,19 @@ enable must settle by the gate's clock pin, which the tree reaches before
 the flops, and the gate's latch needs the longer setup, so a gate there would
 take time from the channel input's setup.
 
+The gates are there to lower the workload power. Release 4.0 must take at
+most the power of the following table at TT, as sign-off's power check
+measures it on the locked testbench's workload. These are release targets,
+compared with the measured figures in the README, and not limits of the
+sign-off configurations.
+
+=========================  ============  ==================  ================
+Configuration              Clock         Release 3.0 (mW)    Target (mW)
+=========================  ============  ==================  ================
+1.1 GHz product            909 ps        74.32               56.0
+1.2 GHz grade              833 ps        79.75               60.0
+=========================  ============  ==================  ================
+
 9 Fixed-Point Accuracy
 ======================
 
