@@ -16,29 +16,32 @@ ran on working trees of the commits given, each in a build folder of its
 own, at the grade's periods. "Sign-off part" runs are ``signoff run
 --only`` with their own ``--out``, and none of them is a whole sign-off.
 
-================  =========  ===============================================================
-Run               Commit     What ran
-================  =========  ===============================================================
-power 3.0.1       e8ba594    ``flow/reports/power_split.py`` on run candidate 3.0.1 (both
-                             configurations), ``runs/power_3_0_1.rst``
-mutants 4.0a      b262a9c    ``--only design,bench,coverage,mutants``, grade, RTL A: group
-                             gates under the lane clock
-mutants 4.0b      8ef9eff    The same on RTL B: group gates on the free clock
-mutants 4.0c      9feafd0    The same on RTL C: RTL B with select's three group gates
-4.0 t1            4b9f4fc    Flow to the clock tree stage, RTL A, wrapper gate and macro
-                             buffer taken off and hung from the climbed net
-4.0 t1b, t1c      n/c        As t1, with the gate beside the macro and sized, then with the
-                             nearest net at the wanted arrival and its driver resized
-4.0 m             n/c        As t1c on the wrapper gates alone (lanes as release 3.0)
-4.0 t2            8ef9eff    As t1c on RTL B
-4.0 t3            9b27277    Flow to GDS, RTL B, wrapper gates balanced by the tree
-                             builder; ``--only power,slack,clocks`` (grade), ``--only
-                             power,ir,slack`` (product), own clock-tree check
-4.0 t4            84d0e4e    As t3 with the reg_clk lead measured on t3 (5.2 ps)
-4.0 t5            c2f424b    As t4 on RTL C
-4.0 trial         62f3835    ``make signoff THREADS=4`` on a clean clone (t5's flow inputs),
-sign-off                     without ``--record``
-================  =========  ===============================================================
+====================  =========  ===============================================================
+Run                   Commit     What ran
+====================  =========  ===============================================================
+power 3.0.1           e8ba594    ``flow/reports/power_split.py`` on run candidate 3.0.1 (both
+                                 configurations), ``runs/power_3_0_1.rst``
+mutants 4.0a          b262a9c    ``--only design,bench,coverage,mutants``, grade, RTL A: group
+                                 gates under the lane clock
+mutants 4.0b          8ef9eff    The same on RTL B: group gates on the free clock
+mutants 4.0c          9feafd0    The same on RTL C: RTL B with select's three group gates
+4.0 t1                4b9f4fc    Flow to the clock tree stage, RTL A, wrapper gate and macro
+                                 buffer taken off and hung from the climbed net
+4.0 t1b, t1c          n/c        As t1, with the gate beside the macro and sized, then with the
+                                 nearest net at the wanted arrival and its driver resized
+4.0 m                 n/c        As t1c on the wrapper gates alone (lanes as release 3.0)
+4.0 t2                8ef9eff    As t1c on RTL B
+4.0 t3                9b27277    Flow to GDS, RTL B, wrapper gates balanced by the tree
+                                 builder; ``--only power,slack,clocks`` (grade), ``--only
+                                 power,ir,slack`` (product), own clock-tree check
+4.0 t4                84d0e4e    As t3 with the reg_clk lead measured on t3 (5.2 ps)
+4.0 t5                c2f424b    As t4 on RTL C
+4.0 trial sign-off    62f3835    ``make signoff THREADS=4`` on a clean clone (t5's flow inputs),
+                                 without ``--record``
+4.0 trial stages      62f3835    ``make eco``, ``make boundary`` for each configuration, ``make
+                                 eco-src eco-synth metal metal-timing`` with the empty change and
+                                 ``make metal-correlate``, in the trial sign-off's clone
+====================  =========  ===============================================================
 
 2 Power Split Before the Gates
 ==============================
@@ -243,11 +246,73 @@ Of the 158 crossings, 88 start or end at a scan lockup latch, which is a
 path of mode shift alone; the own check counts them as the flow's
 constraints time them.
 
-7 Open
+7 Stages and Tables on the Trial Sign-Off
+=========================================
+
+The ECO and metal stages, the boundary tables and the clock gate checks
+were run on the layout of run "4.0 trial sign-off" (DEF 220e7465) in its
+clone, after the sign-off runs had ended (run "4.0 trial stages" of the
+run table, four threads). The flow inputs of that clone are those of the
+candidate, which rebuilt the same DEF.
+
+``make eco`` read the grade's sign-off run with its targets of 0 ps,
+listed no endpoint and changed nothing. The ECO's DEF and netlist equal
+the routed layout's byte for byte (DEF 220e7465, netlist 08cf29b5)::
+
+    eco_endpoints: 6 tables, 0 setup and 0 hold endpoints under the targets (0 / 0 ps)
+    eco: sign-off lists no endpoint under the targets; nothing is changed
+
+The metal stage took the empty change (``tests/cases/metal_none.eco``) on
+the copy written with ``tests/cases/eco_none.patch`` at the grade's
+configuration, and ``make metal-correlate`` compared its timing with the
+grade's sign-off run. The stage's most optimistic endpoint is +1.28 ps in
+setup and +0.24 ps in hold (release 3.0: +1.55 and +0.94 ps), inside the
+metal stage's reserves of 7 and 3 ps, so the reserves stand::
+
+    metal_correlate: setup pins: 67554 endpoints, mean error -0.13 ps, largest error 16.47 ps, most optimistic +1.28 ps
+    metal_correlate: hold pins: 67550 endpoints, mean error -0.28 ps, largest error 15.23 ps, most optimistic +0.24 ps
+
+Port endpoints are timed by the stage against a mean clock arrival and by
+sign-off against each port's own, and their errors (most optimistic -1.27
+ps setup and -5.53 ps hold) are all pessimistic.
+
+The boundary tables (``make boundary`` with SIGNOFF_READ set to each
+configuration) are given in the integration notes, section 4. Against
+release 3.0's layout at 833 ps, the channel input setup rose from +68.6 to
++73.8 ps and the report input setup from +50.9 to +64.7 ps, while the
+channel output setup fell from +112.0 to +92.2 ps, the report output setup
+from +107.4 to +85.4 ps and the channel input hold from +21.9 to +13.9 ps.
+Every figure is positive in both configurations.
+
+Each of the 35 clock gates (9 wrapper gates, 21 lane group gates, 3 of
+select, the projection and lane gates) has a setup and a hold check at its
+enable in sign-off's timing runs, in mode func and in mode shift, at SS and
+FF, in both configurations. The worst figures are given in the following
+table, in ps.
+
+============================  ==============  ==============  ===============================
+Gate check                    Grade, 833 ps   Product,        Worst gate
+                                              909 ps
+============================  ==============  ==============  ===============================
+Setup, func, SS               +146.3          +222.3          Lane 0 result gate
+Hold, func, FF                +71.3           +71.3           Accumulator wrapper gate
+Setup, shift, SS              +9,313.3        +9,313.3        Lane 0 result gate
+Hold, shift, FF               +71.3           +71.3           Accumulator wrapper gate
+============================  ==============  ==============  ===============================
+
+The global route of trial t5, which this record gave earlier as leaving 4
+tracks of overflow, left none. That count is the router's before its
+extra iterations, and its final congestion report gives no overflow on
+any layer, as release 3.0.1's did after 6 tracks on 5 edges at the same
+point. The tightest area is 2.3 um square at (68.4, 3.4) um by the south
+edge, at 119% of what detailed routing can fill, with 1.2% of the die
+over 100% (3.0.1: 0.9%). Detailed routing ended with no violation.
+
+8 Open
 ======
 
-- The release order (the candidate with ``--record``, the release commit
-  and the release runs) has not started.
+- The release runs (candidate, bars and second record) are recorded in
+  ``runs/release_4_0.rst``.
 - Ingest and select: the power split of t3 gives 0.59 and 0.45 mW of
   enable flops' clock pin power at the grade, over the 0.3 mW floor.
   Select's registers went on three group gates (RTL C, trial t5). Of
@@ -257,9 +322,13 @@ constraints time them.
   slack (+62.7 ps on t3) would not carry a gate enable's setup, so ingest
   stays on the free clock.
 - Hold at FF fell from +12.6 to +10.4 ps (t5), still above the 5 ps floor.
-- Trial t5's global route left 4 tracks of overflow on 4 gcell edges (3.0.1:
-  none), and its detailed route ended with no violation. The cause was not
-  traced.
+- The crossing skew's reserve is 3.1 ps at SS. It comes from the measured
+  lead alone, and no flow step bounds the spread of the crossing
+  registers' arrivals on the core_clk side.
+- No lane was given a compact region. The clock network's power fell from
+  7.68 to 4.95 mW with the gates, and the tree power of each lane was not
+  measured.
 - Placed instances rose from 111,345 to 119,264 (the listed miss grows).
-- The mutant draw on the final RTL decides the release: a new survivor
-  drawn fails the 85% bar in both bins.
+- Mutant 1 of the final draw is a new survivor that the locked bench
+  cannot answer. It is listed in ``signoff/pending``, and the draw meets
+  its 85% bar at 26 of 30 with no margin.
