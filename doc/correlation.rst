@@ -295,3 +295,48 @@ Hold    67,452     -0.30 ps     19.2 ps      +0.94 ps (``u_cov_a.u_macro`` data 
 The ports read 28.8 ps (setup) and 15.6 ps (hold) pessimistic on average,
 and at most 0.39 ps optimistic. The stage's reserves of 7 ps (setup) and
 3 ps (hold) stand above the most optimistic errors (1.55 and 0.94 ps).
+
+8 Release 4.0
+=============
+
+Release 4.0 is built and closed at 833 ps as release 3.0 is, and the
+stage-margin check reads the grade's sign-off run. The drifts of run
+"candidate 4.0" are given in the following table, against the grade's
++46.0 ps setup (func, SS) and +10.4 ps worst hold (func and shift, FF).
+
+=========  ======  ======  ======  ======  ======  ======
+Stage      Setup   Setup   Setup   Hold    Hold    Hold
+           slack   drift   margin  slack   drift   margin
+=========  ======  ======  ======  ======  ======  ======
+Place      +58.0   +12.0   55      n/a     n/a     0
+CTS        +13.8   -32.2   25      +15.0   +4.6    15
+GRT        +49.8   +3.8    40      +15.0   +4.6    15
+DRT        +42.5   -3.5    0       +13.6   +3.3    15
+=========  ======  ======  ======  ======  ======  ======
+
+The tree stage reads 32.2 ps pessimistic in setup, 11 ps more than in
+release 3.0, and the cause was not traced. A pessimistic stage repairs
+more than it needs, which costs area but no slack. The hold drift from global route to sign-off rose from
+2.4 to 4.6 ps, inside the 15 ps margin. The layer RC check of the same
+layout passed: mean path-delay error +1.45%, most optimistic path 13.4 ps,
+most pessimistic 36.2 ps, fitted scale 1.000, so the set-up's layer
+values were not refitted.
+
+The metal stage ran on release 4.0's layout with the change file without
+a change, at the grade's configuration, and ``make metal-correlate``
+compared it with the grade's sign-off run on the same DEF (220e7465, run
+"4.0 trial stages", ``runs/base_4_0.rst``, section 7). The errors over the
+pins of registers and macros are given in the following table, both
+modes together; a positive error is optimistic.
+
+======  =========  ===========  ===========  ==========================================
+Check   Endpoints  Mean error   Largest      Most optimistic
+======  =========  ===========  ===========  ==========================================
+Setup   67,554     -0.13 ps     16.5 ps      +1.28 ps (``u_regs.read_data[1]``, func)
+Hold    67,550     -0.28 ps     15.2 ps      +0.24 ps (``u_regs.read_data[30]``,
+                                             shift)
+======  =========  ===========  ===========  ==========================================
+
+The ports read 29.1 ps (setup) and 17.0 ps (hold) pessimistic on average,
+and none is optimistic. The stage's reserves of 7 ps (setup) and 3 ps
+(hold) stand above the most optimistic errors (1.28 and 0.24 ps).

@@ -14,10 +14,12 @@ macros. Its signals are routed on M2 to M7 and its supply on M8 and M9. The
 ports and registers are given in the interface document, and the function,
 schedule and resets in the specification.
 
-Every measured figure in these notes comes from run release 2.0, the whole
-sign-off run and the project's own checks of ``make signoff`` on a clean
-checkout of the candidate (``runs/release_2_0.rst``), and the boundary
-slacks of section 4 from ``make boundary`` on the same layout, unless a
+The measured figures of release 4.0's layout (DEF 220e7465) come from run
+candidate 4.0, the whole sign-off runs and the project's own checks of
+``make signoff`` on a clean checkout of the candidate
+(``runs/release_4_0.rst``), and the boundary slacks of section 4 from
+``make boundary`` on the same DEF. Those of earlier releases that still
+stand come from run release 2.0 (``runs/release_2_0.rst``) unless a
 section names another run. Each figure stands in one table of these
 notes, so that a later run replaces it there. The SRAM macros have a typical
 timing view only, which the constraints derate by 10%, and their power is
@@ -61,63 +63,62 @@ In scan shift both ports carry the tester's shift clock (section 6).
 2.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals of release 3.0's layout at each corner are given in the
-following table, in ps. The rows marked own come from the project's
-clock-tree check on the routed layout (run "candidate 3.0"), which reads the
-late arrival at every register and macro clock pin with the derates of the
-constraints. Insertion delay is the latest arrival, skew is the latest less
-the earliest, and the crossing skew is the worst launch arrival less
-capture arrival over every register path between the two clocks (negative
-where the capture clock is later). The rows marked sign-off come from the
-sign-off command's clocks check of the grade, where the mean is taken over
-the register clock pins and the port register skew over the registers on
-port paths. Arrivals do not depend on the period, so both bins share them,
-and the port register skew limit is 5% of each bin's period.
+The clock arrivals of release 4.0's layout at each corner are given in the
+following table, in ps, beside release 3.0's at SS. The rows marked own
+come from the project's clock-tree check on the routed layout (run
+"candidate 4.0"), which reads the late arrival at every register and macro
+clock pin with the derates of the constraints. Insertion delay is the
+latest arrival, skew is the latest less the earliest, and the crossing
+skew is the worst launch arrival less capture arrival over every register
+path between the two clocks (negative where the capture clock is later).
+The rows marked sign-off come from the sign-off command's clocks check of
+the grade, where the mean is taken over the register clock pins and the
+port register skew over the registers on port paths. Arrivals do not
+depend on the period, so both bins share them, and the port register skew
+limit is 5% of each bin's period.
 
-===========================================  =========  =========  =========  =====
-Figure                                       SS         TT         FF         Limit
-===========================================  =========  =========  =========  =====
-core_clk insertion delay, own                289.9      217.0      177.9      330
-core_clk skew, own                           30.7       24.8       23.6       80
-core_clk mean arrival, own                   274.1      206.2      168.3
-reg_clk insertion delay, own                 266.3      199.3      160.6      420
-reg_clk skew, own                            7.2        5.9        5.2        80
-reg_clk mean arrival, own                    264.4      197.3      158.7
-Crossing skew, own                           19.5       19.2       19.7       20
-core_clk mean arrival, sign-off              261.6      199.7      165.3
-reg_clk mean arrival, sign-off               255.7      191.0      154.4
-core_clk port register skew, sign-off        9.8        9.4        9.9        41.7
-reg_clk port register skew, sign-off         4.7        2.3        1.5        83.3
-Clock skew figure, sign-off                  29.7                             80
-Clock pin slew, sign-off                                29.6                  60
-===========================================  =========  =========  =========  =====
+===========================================  =========  =========  =========  ==========  =====
+Figure                                       SS         TT         FF         3.0, SS     Limit
+===========================================  =========  =========  =========  ==========  =====
+core_clk insertion delay, own                316.1      239.6      196.4      289.9       330
+core_clk skew, own                           24.1       18.0       16.8       30.7        80
+core_clk mean arrival, own                   307.4      230.8      187.9      274.1
+reg_clk insertion delay, own                 310.8      233.4      189.7      266.3       420
+reg_clk skew, own                            4.4        3.8        4.3        7.2         80
+reg_clk mean arrival, own                    309.1      231.9      188.2      264.4
+Crossing skew, own                           16.9       10.3       9.5        19.5        20
+core_clk mean arrival, sign-off              294.7      224.4      185.1      261.6
+reg_clk mean arrival, sign-off               300.4      224.9      182.7      255.7
+core_clk port register skew, sign-off        6.0        5.2        6.5        9.8         41.7
+reg_clk port register skew, sign-off         7.1        3.7        2.6        4.7         83.3
+Clock skew figure, sign-off                  46.9                             29.7        80
+Clock pin slew, sign-off                                36.8                  29.6 (TT)   60
+===========================================  =========  =========  =========  ==========  =====
 
 The specification allows 350 ps of insertion, and the 330 ps limit of the
 table keeps 20 ps of it for an ECO. The clock tree stage holds its
 estimate of the latest core_clk pin, macros included, to 335 ps and stops
-above it, since the routed figure came out 9.1 to 13.1 ps under that
-estimate in the trials (``runs/base_3_0.rst``). Each macro clock pin has a
-buffer of its own, hung from the tree node that brings it nearest the mean
-register arrival and then sized (BUFx4 to BUFx16f) to come nearer still.
-In release 2.0 the latest pin was bank B0's macro clock pin, 25.5 ps after
-the mean, on the smallest buffer, and the tree was one level deeper: its
-first branching point stood at the core's centre, 206 um from the root at
-the south-west corner, with a repeater on the trunk. Where the tree builder
-puts that point follows the placement, and in release 3.0 it stands 137 um
-from the root with no repeater.
+above it (326.9 ps in release 4.0). Release 4.0's tree drives 35 clock
+gates: the projection and lane gates, seven group gates in each lane,
+three in select and one in each SRAM wrapper (specification, section 8.4).
+The wrapper gates are balanced by the tree builder with the macro behind
+each, so the gate's delay is inside the macro's arrival. Seven gates are
+ICGx8DC, and on three macros a BUFx16f follows the gate. The macro pins
+land -2.5 to +9.3 ps from the mean register arrival at the clock tree
+stage. The insertion rose from 289.9 to 316.1 ps at SS against release
+3.0, where each macro had its own buffer on the tree and no gate.
 
-``reg_clk``'s root delay is set at the clock tree stage from the 108
+``reg_clk``'s root delay is set at the clock tree stage from the 126
 register paths between the two clocks. The stage takes the delay that
 centres their launch less capture arrivals, with ``reg_clk``'s arrivals
-taken 14.1 ps later than estimated, the drift that the crossing registers
-showed from that stage to the routed layout in a release 3.0 trial. It
-inserts whole buffers at the root and then sizes each of them (BUFx4 to
-BUFx16f) where the worst crossing skew falls. In release 3.0 the delay is
-six buffers (127.8 ps). The worst crossings lie on both sides: the core
-reset synchronizer's output register, at the core's centre, to the
-register file (+19.5 ps at SS) and a lockup latch to a lane multiplier
-(-19.7 ps at FF), so no other root delay lowers the worst of the three
-corners, and the reserve is 0.3 ps.
+taken 5.2 ps later than estimated, the drift that the crossing registers
+showed from that stage to the routed layout in a release 4.0 trial
+(release 3.0: 14.1 ps). It inserts whole buffers at the root and then
+sizes each of them (BUFx4 to BUFx16f) where the worst crossing skew falls.
+In release 4.0 the delay is eight buffers (173.8 ps). The worst crossings
+at each corner start at a scan lockup latch and end at a register-file
+flop (-16.9 ps at SS), a path of mode shift alone, which the check counts
+as the constraints time it. The reserve under the 20 ps limit is 3.1 ps.
 
 3 Resets
 ========
@@ -154,9 +155,9 @@ drives the reset tree and, through a kept buffer of its own
 buffer's pop, so ``rpt_valid`` is low from the core edge at which the
 synchronized reset asserts. The wire from ``core_rst_n`` to the first stage
 is asynchronous and bounded at one core period like the other reset pin
-(588.1 ps of slack at SS at 833 ps). The report port's output setup slack in
-mode func at SS is 107.4 ps at 833 ps on the path from that register
-through the branch (run 3.0 trial C, section 4). The register reset synchronizer stands beside its pin at the
+(556.7 ps of slack at SS at 833 ps). The report port's output setup slack in
+mode func at SS is 85.4 ps at 833 ps on the path from that register
+through the branch (release 4.0's layout, section 4). The register reset synchronizer stands beside its pin at the
 south-west corner.
 
 An access that starts in the first cycle after a reset input rises waits
@@ -190,30 +191,30 @@ Resets             both              One core period
 =================  =====  =========  ===============  ============
 
 The worst slacks at the boundary with these budgets applied are given in the
-following tables, in ps, on release 3.0's layout (run 3.0 trial C, whose
-DEF is the release candidate's) at the grade's periods and at the
-product's (``make boundary``, ``flow/reports/boundary.py``, on sign-off
-timing runs of each configuration). They were found by timing the paths
-from each interface's input ports and to its output ports with the
-sign-off run's parasitics and Liberty and the constraints of each mode.
-Setup is at SS, hold the worse of SS and FF. The first table is at 833 and
-1,666 ps.
+following tables, in ps, on release 4.0's layout (DEF 220e7465, run "4.0
+trial stages", on the sign-off runs of the clone whose DEF the candidate
+rebuilt) at the grade's periods and at the product's (``make boundary``,
+``flow/reports/boundary.py``, on sign-off timing runs of each
+configuration). They were found by timing the paths from each interface's
+input ports and to its output ports with the sign-off run's parasitics and
+Liberty and the constraints of each mode. Setup is at SS, hold the worse
+of SS and FF. The first table is at 833 and 1,666 ps.
 
 =============  =====  ===========  ==========  ============  ===========
 Interface      Mode   Input setup  Input hold  Output setup  Output hold
 =============  =====  ===========  ==========  ============  ===========
-Channel input  func   68.6         21.9        112.0         92.6
-Report         func   50.9         31.4        107.4         63.2
-AXI4-Lite      func   435.5        15.5        576.2         63.5
-irq            func                            602.0         88.1
-Test ports     func   187.7        22.8        145.5         53.6
-core_rst_n     both   588.1
-reg_rst_n      both   668.1
-Channel input  shift  6,596.1      21.3        6,728.5       93.1
-Report         shift  6,578.4      30.8        6,723.9       63.8
-AXI4-Lite      shift  6,486.1      24.1        6,653.5       54.8
-irq            shift                           6,679.3       79.5
-Test ports     shift  6,715.3      22.2        6,762.0       54.2
+Channel input  func   73.8         13.9        92.2          93.0
+Report         func   64.7         36.1        85.4          57.6
+AXI4-Lite      func   420.3        14.8        525.6         55.9
+irq            func                            582.5         79.0
+Test ports     func   155.4        18.7        133.4         62.0
+core_rst_n     both   556.7
+reg_rst_n      both   780.4
+Channel input  shift  6,599.7      14.5        6,710.3       92.4
+Report         shift  6,590.7      36.6        6,703.4       57.0
+AXI4-Lite      shift  6,481.6      15.8        6,592.3       54.8
+irq            shift                           6,649.3       78.0
+Test ports     shift  6,681.4      19.3        6,751.5       61.4
 =============  =====  ===========  ==========  ============  ===========
 
 The second table is at 909 and 1,818 ps. Shift mode is the same in both
@@ -222,40 +223,38 @@ configurations, and the func hold figures do not depend on the period.
 =============  =====  ===========  ==========  ============  ===========
 Interface      Mode   Input setup  Input hold  Output setup  Output hold
 =============  =====  ===========  ==========  ============  ===========
-Channel input  func   144.6        21.9        188.0         92.6
-Report         func   126.9        31.4        183.4         63.2
-AXI4-Lite      func   587.5        15.5        728.2         63.5
-irq            func                            754.0         88.1
-Test ports     func   263.7        22.8        221.5         53.6
-core_rst_n     both   664.1
-reg_rst_n      both   744.1
+Channel input  func   149.8        13.9        168.2         93.0
+Report         func   140.7        36.1        161.4         57.6
+AXI4-Lite      func   572.3        14.8        677.6         55.9
+irq            func                            734.5         79.0
+Test ports     func   231.4        18.7        209.4         62.0
+core_rst_n     both   632.7
+reg_rst_n      both   856.4
 =============  =====  ===========  ==========  ============  ===========
 
-Release 2.0's layout, timed the same way at 833 ps, lost the 76 ps of the
-internal share on every core_clk port, as release 2.0's own table had
-predicted. The figures of the three tightest interfaces are given in the
-following table.
+The figures of the three tightest core_clk interfaces at 833 ps are given
+in the following table beside those of releases 2.0 and 3.0, timed the
+same way.
 
-==========================  ==============  ==============  ============
-Figure at 833 ps            Release 2.0's   Release 3.0's   Release 2.0
-                            layout          layout          at 909 ps
-==========================  ==============  ==============  ============
-Channel input setup         24.1            68.6            100.1
-Report input setup          33.1            50.9            109.1
-Channel output setup        39.9            112.0           115.9
-==========================  ==============  ==============  ============
+==========================  ==============  ==============  ==============
+Figure at 833 ps            Release 2.0's   Release 3.0's   Release 4.0's
+                            layout          layout          layout
+==========================  ==============  ==============  ==============
+Channel input setup         24.1            68.6            73.8
+Report input setup          33.1            50.9            64.7
+Channel output setup        39.9            112.0           92.2
+Report output setup                         107.4           85.4
+Channel input hold                          21.9            13.9
+==========================  ==============  ==============  ==============
 
-Release 3.0's flow repairs these paths at the 833 ps period, so each
-core_clk port keeps more of its share than release 2.0's layout does at
-that period. Against release 2.0 at 909 ps, every func setup figure of the
-product is 17 to 86 ps higher for the same reason, and the reg_clk ports
-gain the larger share that a 1,818 ps clock gives over 1,666 ps. The
-figures that fell by more than 5 ps against release 2.0 at 909 ps are the
-channel output hold (105.9 to 92.6), the report input hold (36.5 to 31.4)
-and the test output hold (58.6 to 53.6), all on new endpoints of the new
-placement, and ``reg_rst_n`` (837.4 to 744.1): the register reset
-synchronizer's first stage now takes its input through two repair buffers
-on the wire from the pin (134 ps against 42 ps).
+Release 2.0's layout lost the 76 ps of the internal share on every
+core_clk port at 833 ps, as its own table had predicted. The flows of
+releases 3.0 and 4.0 repair these paths at the 833 ps period, so each
+core_clk port keeps more of its share. Against release 3.0 the input
+setups of release 4.0 rose by 5 to 14 ps and the output setups fell by 20
+to 22 ps, and the channel input hold fell to 13.9 ps, on the new
+placement's endpoints. The causes of these shifts were not traced, and
+every figure stays positive.
 
 5 Power
 =======
@@ -291,43 +290,48 @@ the drop given below.
 5.3 IR Drop and Power
 ---------------------
 
-The static drop and the workload power of release 3.0's layout (DEF
-4d24a027) are given in the following table for both bins, from sign-off's
-power and IR drop checks: the grade's from run "3.0.1 power trial"
-(``signoff run --only power,ir`` of the grade's configuration) and the
-product's from run "candidate 3.0". The power is that of the final netlist
-with its parasitics at TT in mode func, with switching activity from the
+The static drop and the workload power of release 4.0's layout (DEF
+220e7465) are given in the following table for both bins, from sign-off's
+power and IR drop checks (run "candidate 4.0"), beside release 3.0.1's
+(run "candidate 3.0.1"). The power is that of the final netlist with its
+parasitics at TT in mode func, with switching activity from the
 simulator's run of the bench run ``workload`` (three resource pairs back
 to back) on the final netlist, at each bin's clocks. That run has no cell
 delays, so glitch power is left out. The drop is computed at that power
 with a 0.70 V supply.
 
-========================  ============================  ============================  =====
-Figure                    Grade, 833 ps                 Product, 909 ps               Limit
-========================  ============================  ============================  =====
-Static drop, VDD          11.1 mV, 1.59% (est.)         10.3 mV, 1.47% (est.)         2.5%
-Static drop, VSS          8.48 mV, 1.21% (est.)         7.81 mV, 1.12% (est.)         2.5%
-Worst point, VDD          ``u_accumulator.u_macro``     ``u_accumulator.u_macro``
-Worst point, VSS          ``clkbuf_leaf_4__017056_``    ``clkbuf_leaf_4__017056_``
-Total power               79.75 mW (est.)               74.32 mW (est.)
-Internal                  52.11 mW                      47.75 mW
-Switching                 12.86 mW                      11.78 mW
-Leakage                   1.28 mW                       1.28 mW
-Macros                    43.81 mW                      41.38 mW
-Sequential cells          18.15 mW                      16.64 mW
-Combinational cells       10.11 mW                      9.27 mW
-Clock network             7.68 mW                       7.04 mW
-Macros' stated power      13.50 mW                      13.50 mW
-Length of the workload    111,086 ns                    121,221 ns
-========================  ============================  ============================  =====
+========================  ========================  ========================  ==============  ==============  =====
+Figure                    Grade, 833 ps             Product, 909 ps           3.0.1 grade     3.0.1 product   Limit
+========================  ========================  ========================  ==============  ==============  =====
+Static drop, VDD          7.27 mV, 1.04% (est.)     6.66 mV, 0.95% (est.)     1.59%           1.47%           2.5%
+Static drop, VSS          7.52 mV, 1.07% (est.)     6.93 mV, 0.99% (est.)     1.21%           1.12%           2.5%
+Worst point, VDD          Cell ``_166693_``         as the grade              Accumulator     Accumulator
+                          (127.5, 28.9 um)                                    macro           macro
+Worst point, VSS          Clock leaf buffer         as the grade              Clock leaf      Clock leaf
+                          (127.5, 29.2 um)                                    buffer          buffer
+Total power               47.75 mW (est.)           45.00 mW (est.)           79.75 mW        74.32 mW
+Internal                  21.97 mW                  20.14 mW                  52.11 mW        47.75 mW
+Switching                 11.00 mW                  10.08 mW                  12.86 mW        11.78 mW
+Leakage                   1.29 mW                   1.29 mW                   1.28 mW         1.28 mW
+Macros                    21.43 mW                  20.87 mW                  43.81 mW        41.38 mW
+Sequential cells          11.10 mW                  10.17 mW                  18.15 mW        16.64 mW
+Combinational cells       10.26 mW                  9.41 mW                   10.11 mW        9.27 mW
+Clock network             4.95 mW                   4.54 mW                   7.68 mW         7.04 mW
+Macros' stated power      13.50 mW                  13.50 mW                  13.50 mW        13.50 mW
+Length of the workload    111,086 ns                121,221 ns                111,086 ns      121,221 ns
+Release target            60.0 mW                   56.0 mW
+========================  ========================  ========================  ==============  ==============  =====
 
 The groups (macros, sequential, combinational, clock) add up to the total,
 and internal, switching and leakage power are a second split of the same
-total. The grade's drop is 1.08 times the product's, close to its power
-ratio (1.073). Release 3.0 had no sign-off figure for the grade's drop and
-scaled the product's to 1.61%. The leakage rose from 1.21 mW in release
-2.0 to 1.28 mW, of which the 7,735 SLVT cells (6.95% of the instances, 580
-of them spares) take 0.075 mW at TT.
+total. The clock gates of release 4.0 (specification, section 8.4) took
+32.00 mW off the grade and 29.32 mW off the product: 22.39 mW of macro
+clock pin power in the grade, the rest from the lanes' flops and the clock
+tree. The split by unit and macro is given in ``runs/power_4_0.rst``. With
+the macros drawing less, the worst VDD point moved from the accumulator
+macro to a standard cell at (127.5, 28.9 um). The leakage is 1.29 mW, of which
+the 7,693 SLVT cells (6.45% of the instances, 580 of them spares) take
+0.071 mW at TT (release 3.0: 7,735 cells, 0.075 mW).
 
 The macro power rests only on the macros' Liberty views and the
 requirements' estimate for each macro (1.0 mW for 128x64, 1.5 mW for 256x64,
@@ -692,20 +696,21 @@ flop whose clock traces back to port ``reg_clk`` through buffers, inverters
 and clock gates, and a leaf is a net that traces back to its port through
 clock buffers alone. Lockup latches are scan cells and are not counted. The
 check's figures on release 2.0's routed layout (run release 2.0), on the
-placed layout of the new mix (run spares 3.0) and on release 3.0's routed
-layout (run candidate 3.0) are given in the following table.
+placed layout of the new mix (run spares 3.0), on release 3.0's routed
+layout (run candidate 3.0) and on release 4.0's (run candidate 4.0) are
+given in the following table.
 
-===========================================================  ===========  ==========  ===========  =====
-Figure                                                       Release 2.0  Spares 3.0  Release 3.0  Limit
-===========================================================  ===========  ==========  ===========  =====
-Clusters complete                                            63 of 63     58 of 58    58 of 58
-Farthest standard cell from a complete cluster               26.3 um      26.1 um     26.0 um      30 um
-Farthest standard cell from a complete cluster's SLVT gates               26.2 um     26.0 um      30 um
-SLVT spare flops on ``core_clk`` leaves                                   116         116
-Farthest standard cell from such a flop                                   25.8 um     25.8 um      30 um
-Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves     114 / 20     114 / 24    114 / 20
-Farthest ``reg_clk`` register from such a spare flop         16.6 um      16.5 um     18.8 um      30 um
-===========================================================  ===========  ==========  ===========  =====
+===========================================================  ===========  ==========  ===========  ===========  =====
+Figure                                                       Release 2.0  Spares 3.0  Release 3.0  Release 4.0  Limit
+===========================================================  ===========  ==========  ===========  ===========  =====
+Clusters complete                                            63 of 63     58 of 58    58 of 58     58 of 58
+Farthest standard cell from a complete cluster               26.3 um      26.1 um     26.0 um      26.0 um      30 um
+Farthest standard cell from a complete cluster's SLVT gates               26.2 um     26.0 um      26.0 um      30 um
+SLVT spare flops on ``core_clk`` leaves                                   116         116          116
+Farthest standard cell from such a flop                                   25.8 um     25.8 um      25.7 um      30 um
+Flops on ``reg_clk`` / spare flops on ``reg_clk`` leaves     114 / 20     114 / 24    114 / 20     114 / 24
+Farthest ``reg_clk`` register from such a spare flop         16.6 um      16.5 um     18.8 um      20.2 um      30 um
+===========================================================  ===========  ==========  ===========  ===========  =====
 
 The placed layout's flops hang on the ``core_clk`` and ``reg_clk`` nets
 directly, so its clock figures do not test the trace through the tree. On
@@ -903,8 +908,10 @@ toggle's next state was built in spares instead (``runs/metal_eco.rst``).
 On release 2.0's layout the stage ran with the change file without a change
 (``tests/cases/metal_none.eco``, METAL_BASE_MD5 of DEF 1934c195) for the
 correlation of its timing with sign-off's (run "metal corr 2.0", wire
-correlation document, section 6), and on release 3.0's at the grade's
-period (DEF 4d24a027, run "metal c 3.0", section 7 there).
+correlation document, section 6), on release 3.0's at the grade's
+period (DEF 4d24a027, run "metal c 3.0", section 7 there), and on release
+4.0's at the grade's configuration (DEF 220e7465, run "4.0 trial stages",
+section 8 there).
 
 A metal change cannot change a threshold, and a change of release 1.2's
 kind through LVT xp5 gates, +64.5 ps at 909 ps, would land near -11.5 ps at

@@ -25,7 +25,8 @@ at 833 ps with the grade's configuration unless the row says otherwise
 ran on. Rows from "power 3.0.1" on are release 3.0.1's, on release 3.0's
 layout; "power 3.0.1" and "metal 3.0.1" ran only the power (and IR drop)
 checks of the grade (``runs/release_3_0_1.rst``). Rows from "mut 4.0a" on
-are release 4.0's trials (``runs/base_4_0.rst``); "4.0 t1" and "4.0 t2"
+are release 4.0's trials and release runs (``runs/base_4_0.rst``,
+``runs/release_4_0.rst``); "4.0 t1" and "4.0 t2"
 stopped at the clock tree stage's insertion bound, and the area of "4.0
 t5" is the flow's final figure less the macros.
 
@@ -106,8 +107,10 @@ mut 4.0c     9feafd0  Bench           n/a        n/a         n/a         n/a    
 4.0 t2       8ef9eff  Clock tree      n/a        n/a         n/a         n/a        n/a     n/a
 4.0 t3       6e61764  Sign-off part   +44.2      0           +10.0       n/a        0       n/a
 4.0 t4       84d0e4e  Sign-off part   +43.4      0           +9.4        n/a        0       n/a
-4.0 t5       c2f424b  Sign-off part   +46.0      0           +10.4       4          0       15,619
-4.0 so       62f3835  Sign-off        +46.0      0           +10.4       4          0       15,454
+4.0 t5       c2f424b  Sign-off part   +46.0      0           +10.4       0          0       15,619
+4.0 so       62f3835  Sign-off        +46.0      0           +10.4       0          0       15,454
+4.0 stages   62f3835  Metal stage st  +45.9      0           +10.4       n/a        n/a     15,454
+cand 4.0     af1ca24  Sign-off        +46.0      0           +10.4       0          0       15,454
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records
@@ -149,7 +152,14 @@ base_3_0.rst            Release 3.0's base-layer trials: release 2.0's layout at
 release_3_0_1.rst       Release 3.0.1: the readers of the design file, the grade's power and
                         IR trial, the metal stage at the grade, the candidate and release runs
 base_4_0.rst            Release 4.0's trials: mutants on the gated RTL, the clock stage with
-                        the wrapper gates, the trial layouts' power and clocks, the reg_clk lead
+                        the wrapper gates, the trial layouts' power and clocks, the reg_clk lead,
+                        the ECO and metal stages, boundary tables and clock gate checks
+power_4_0.rst           Workload power by unit and macro of release 3.0.1, trial t3 and
+                        release 4.0's layout, both configurations
+release_4_0.rst         Release 4.0: the candidate run, the release bars runs and the second
+                        record run of both configurations
+release_4_0_paths.rst   Closure path tables of run candidate 4.0 (grade), written by
+                        ``flow/reports/closure_paths.py``
 power_3_0_1.rst         Workload power of the release 3.0 candidate (product) and the 3.0.1
                         power trial (grade) by group, unit, macro and flop, and what each
                         clock gating lever of release 4.0 can give at most
