@@ -157,7 +157,7 @@ PASS with the lock and the record checks passing (run "3.0.1 bars")::
     SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The grade's record has 17 items against the product's 16, the added one
-being its ``power_mw``.
+being its ``subband_time_ns`` (the goal of the grade alone).
 
 The second record run ran on another clean clone of b6e573d beside the
 lock (run "3.0.1 record"). Its ``make final views`` ran beside the bars

@@ -26,9 +26,10 @@ Run                 Commit          Command
                                     change and ``make metal-correlate`` in the trial's clone
 candidate 4.0       af1ca24         ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` (candidate), then
                                     ``make pictures`` and ``make closure-paths``
-4.0 bars            RELEASE         ``make final views THREADS=4``, then ``signoff run signoff/NAME.toml
-                                    -j 4 --release --out FOLDER`` for both configurations side by side
-4.0 record          RELEASE         ``make final views THREADS=4`` beside the bars runs, then ``make
+4.0 bars            f57f46d         ``make final views THREADS=4``, then ``signoff run signoff/NAME.toml
+                                    -j 4 --release --out FOLDER`` for both configurations side by side,
+                                    then ``make pictures``
+4.0 record          f57f46d         ``make final views THREADS=4`` beside the bars runs, then ``make
                                     signoff THREADS=4 SIGNOFF_ARGS=--record`` once they had ended, and
                                     ``git diff runs/signoff.csv``
 ==================  ==============  ====================================================================
@@ -91,7 +92,57 @@ setup slack, synthesized cells (98,023 against 96,158), timed endpoints
 changed in both configurations. The figures of ``tomcod_csi_eco`` are
 release 1.2's and did not change.
 
-The pictures of the README (layout, clock tree and density) were drawn by
-``make pictures`` from the candidate's layout, and the closure path tables
-(``runs/release_4_0_paths.rst``) were written by ``make closure-paths``
-from the grade's sign-off run.
+The closure path tables (``runs/release_4_0_paths.rst``) were written by
+``make closure-paths`` from the grade's sign-off run of the candidate. The
+pictures of the README (layout, clock tree and density) were drawn by
+``make pictures`` from the candidate's layout, and drawn again from the
+same DEF on the release commit's clone of run "4.0 bars" (section 3), so
+that they name a clean commit.
+
+3 Release Runs
+==============
+
+Release 4.0 is commit f57f46d, which holds the candidate's figures and
+differs from the candidate's commit in documents, records, pictures and
+``runs/signoff.csv`` alone. On a clean clone of it beside the lock, with
+an empty HOME, ``make final views`` rebuilt DEF 220e7465 in 6 minutes, and
+the release runs of both configurations, side by side with four threads
+each, gave SIGNOFF PASS with the lock and the record checks passing (run
+"4.0 bars", 22:40 to 23:32)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tomcod_csi_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomcod_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's record has 17 items against the product's 16, the added one
+being its ``subband_time_ns`` (the goal of the grade alone).
+
+The second record run ran on another clean clone of f57f46d beside the
+lock (run "4.0 record"). Its ``make final views`` ran beside the bars
+runs, and its ``make signoff SIGNOFF_ARGS=--record`` from 23:32 to 00:53,
+once they had ended. Both configurations gave SIGNOFF PASS with 28
+checks, the stage-margin check and the project's own checks passed (8 of
+8), the views check passed 61 of 61, the DEF was 220e7465 again, and
+``git status`` showed no change: the recorded figures of both
+configurations were byte-identical to the candidate's::
+
+    SIGNOFF PASS tomcod_csi_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomcod_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS stage_margins: sign-off setup slack 46.0 ps; worst stage drt, drift -3.5 ps against 0 ps margin
+    checks: 8 passed, 0 failed
+
+CI (``.ci/run`` on a clean clone of f57f46d, empty HOME) passed its 6
+steps in 703 s, beside the bars clone's build.
+
+4 Open
+======
+
+- Mutant 1 of the full draw is a new survivor of the locked bench, listed
+  in ``signoff/pending``. The draw meets its 85% bar with no margin.
+- Placed instances are 119,264 against the requirements' estimate of
+  48,000, listed in ``signoff/pending``.
+- The crossing skew's reserve of 3.1 ps comes from the measured lead, and
+  no flow step bounds the spread of the crossing registers' arrivals.
