@@ -119,6 +119,10 @@ In release 4.0 the delay is eight buffers (173.8 ps). The worst crossings
 at each corner start at a scan lockup latch and end at a register-file
 flop (-16.9 ps at SS), a path of mode shift alone, which the check counts
 as the constraints time it. The reserve under the 20 ps limit is 3.1 ps.
+The 56 crossings that start at a lockup latch span -16.9 to +3.1 ps at
+SS, and the 70 functional ones -5.1 to +3.9 ps, because the latches'
+clock pins arrive at 292.0 to 308.3 ps and the ``core_clk`` registers that
+launch the functional crossings at 309.3 to 312.9 ps.
 
 3 Resets
 ========

@@ -246,6 +246,27 @@ Of the 158 crossings, 88 start or end at a scan lockup latch, which is a
 path of mode shift alone; the own check counts them as the flow's
 constraints time them.
 
+The crossing pairs of release 4.0's layout (run candidate 4.0, DEF
+220e7465) were listed at SS and FF with the own clock-tree check's
+arrivals, after the release runs. Of the 126 pairs, 56 start at a scan
+lockup latch and 70 are functional. The spread of each group is given in
+the following table, in ps.
+
+==================================  ==============  ==============
+Pairs                               SS              FF
+==================================  ==============  ==============
+56 from a lockup latch              -16.9 to +3.1   -9.5 to +1.7
+70 functional                       -5.1 to +3.9    -6.4 to +4.8
+==================================  ==============  ==============
+
+Every lockup pair starts at the latch. The latches' clock pins arrive at
+292.0 to 308.3 ps at SS, while the ``core_clk`` registers that launch the
+functional crossings arrive at 309.3 to 312.9 ps. The core-side spread that sets the 3.1 ps reserve is
+therefore the lockup latches' early arrivals, on paths of mode shift
+alone, and the functional crossings keep at least 14.9 ps under the 20
+ps limit. The clock stage does not balance the latches with the crossing
+registers, and no flow step of this release bounds them.
+
 7 Stages and Tables on the Trial Sign-Off
 =========================================
 
@@ -323,8 +344,8 @@ over 100% (3.0.1: 0.9%). Detailed routing ended with no violation.
   stays on the free clock.
 - Hold at FF fell from +12.6 to +10.4 ps (t5), still above the 5 ps floor.
 - The crossing skew's reserve is 3.1 ps at SS. It comes from the measured
-  lead alone, and no flow step bounds the spread of the crossing
-  registers' arrivals on the core_clk side.
+  lead alone. The spread that sets it is the scan lockup latches' early
+  clock arrivals (section 6), and no flow step bounds it.
 - No lane was given a compact region. The clock network's power fell from
   7.68 to 4.95 mW with the gates, and the tree power of each lane was not
   measured.
