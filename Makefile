@@ -71,7 +71,7 @@ LANES ?=
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan place cts grt route final check-place equivalence early check-floorplan \
         xcheck checks check-designs check-clock-tree check-slvt check-utilization check-layer-rc check-scan-shift check-stage-margins \
-        designs bench bench-eco ci signoff closure-paths boundary boundary-eco power-split eco eco-probe synth-lanes check-spares clean FORCE
+        designs bench bench-eco ci signoff closure-paths crossing-pairs boundary boundary-eco power-split eco eco-probe synth-lanes check-spares clean FORCE
 
 all: place
 
@@ -389,6 +389,18 @@ signoff-eco: $(ECO_OUT)/7_metal.odb $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/design.jso
 RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
 closure-paths:
 	CORE_PERIOD_PS=$(READ_PERIOD_PS) $(PYTHON) flow/reports/closure_paths.py --signoff $(READ_RUN) --run "$(RUN)" --work $(OUT)/closure_paths
+
+# Skew of every crossing between core_clk and reg_clk at SS, TT and FF, on
+# the SPEF of the own clock-tree check
+crossing-pairs: $(OUT)/$(LAYOUT).def
+	@for corner in slow typical fast; do \
+	  CORE_PERIOD_PS=$(READ_PERIOD_PS) CHECK_SETUP=$(SETUP)/setup.tcl CHECK_DEF=$(OUT)/$(LAYOUT).def \
+	    CHECK_SPEF=$(CHECKS_DIR)/$(LAYOUT).spef CHECK_CORNER=$$corner CHECK_THREADS=$(THREADS) \
+	    openroad -exit -no_init -no_splash flow/reports/crossing_pairs.tcl > $(CHECKS_DIR)/crossing_pairs_$$corner.log 2>&1 \
+	    || { echo "crossing-pairs: $$corner failed, see $(CHECKS_DIR)/crossing_pairs_$$corner.log"; exit 1; }; \
+	  grep '^crossing_pairs:' $(CHECKS_DIR)/crossing_pairs_$$corner.log \
+	    || { echo "crossing-pairs: no summary at $$corner"; exit 1; }; \
+	done
 
 # Workload power by group, unit, macro and flop, from the last sign-off run of
 # each configuration
