@@ -113,6 +113,7 @@ mut 4.0c     9feafd0  Bench           n/a        n/a         n/a         n/a    
 cand 4.0     af1ca24  Sign-off        +46.0      0           +10.4       0          0       15,454
 4.0 bars     f57f46d  Sign-off        +46.0      0           +10.4       0          0       15,454
 4.0 rec      f57f46d  Sign-off        +46.0      0           +10.4       0          0       15,454
+4.0 cross    b83515b  Report          n/a        n/a         n/a         n/a        n/a     15,454
 ===========  =======  ==============  =========  ==========  ==========  =========  ======  ==========
 
 2 Records

@@ -41,6 +41,9 @@ mutants 4.0c          9feafd0    The same on RTL C: RTL B with select's three gr
 4.0 trial stages      62f3835    ``make eco``, ``make boundary`` for each configuration, ``make
                                  eco-src eco-synth metal metal-timing`` with the empty change and
                                  ``make metal-correlate``, in the trial sign-off's clone
+4.0 crossings         b83515b    ``make crossing-pairs`` on the candidate's layout (DEF 220e7465),
+                                 in its clone with this report added; it failed as it should on the
+                                 unrouted placement (``LAYOUT=3_place``)
 ====================  =========  ===============================================================
 
 2 Power Split Before the Gates
@@ -246,18 +249,20 @@ Of the 158 crossings, 88 start or end at a scan lockup latch, which is a
 path of mode shift alone; the own check counts them as the flow's
 constraints time them.
 
-The crossing pairs of release 4.0's layout (run candidate 4.0, DEF
-220e7465) were listed at SS and FF with the own clock-tree check's
-arrivals, after the release runs. Of the 126 pairs, 56 start at a scan
-lockup latch and 70 are functional. The spread of each group is given in
-the following table, in ps.
+The crossing pairs of release 4.0's layout (DEF 220e7465) were listed at
+SS, TT and FF by ``make crossing-pairs``
+(``flow/reports/crossing_pairs.tcl``) in the candidate's clone, with the
+own clock-tree check's SPEF and arrivals, after the release runs (run "4.0
+crossings"). Of the 126 pairs, 56 start at a scan lockup latch and 70 are
+functional. The spread of each group is given in the following table, in
+ps.
 
-==================================  ==============  ==============
-Pairs                               SS              FF
-==================================  ==============  ==============
-56 from a lockup latch              -16.9 to +3.1   -9.5 to +1.7
-70 functional                       -5.1 to +3.9    -6.4 to +4.8
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Pairs                               SS              TT              FF
+==================================  ==============  ==============  ==============
+56 from a lockup latch              -16.9 to +3.1   -10.3 to +0.7   -9.5 to +1.7
+70 functional                       -5.1 to +3.9    -5.7 to +4.4    -6.4 to +4.8
+==================================  ==============  ==============  ==============
 
 Every lockup pair starts at the latch. The latches' clock pins arrive at
 292.0 to 308.3 ps at SS, while the ``core_clk`` registers that launch the
