@@ -543,8 +543,8 @@ the exact integer numerator U1 of the first elimination. U1 and Z are
 rounded to 31-bit floats, det M to its 30 leading bits (D), the terms of U
 to the alignment of their sum, and a 2 x 2 U to 31 bits before its
 determinant. The log of the denominator is LOG2 of an exact integer or
-recovered exactly from L. LOG2 reads within 0.98 LSB (4.8 x
-10\ :sup:`-4` bits) of log2.
+recovered exactly from L. For every input, LOG2 reads within 0.99 LSB
+(4.8 x 10\ :sup:`-4` bits) of log2.
 
 Over the whole legal input (16-bit channel values, every beam shift that
 CONFIG accepts) the error of a hypothesis-subband score against the formula
