@@ -190,8 +190,8 @@ G2   A metal-only change at 833 ps has only LVT   Serious   Each spare cluster a
      xp5 gates and RVT flops: release 1.2's                 and flops of x1 drive or more, counted in    trial metal change of release 1.2's kind timed at
      change (+64.5 ps at 909 ps) lands near                 the SLVT share; the reg_clk spare flops      833 ps with the metal stage's reserves
      -11.5 ps                                               stay
-G3   The crossing-skew aim reuses release 2.0's   Moderate  The lead is measured again on a 3.0 trial    The own clock-tree check's crossing skew at SS,
-     8.1 ps lead, which left 1.8 ps under the               with the bounded core tree                   TT and FF (at most 20 ps), with the reserve
+G3   The crossing-skew aim reuses release 2.0's   Moderate  The reg_clk lead is measured on a 3.0        The own clock-tree check's crossing skew at SS,
+     8.1 ps lead, which left 1.8 ps under the               trial with the bounded core tree             TT and FF (at most 20 ps), with the reserve
      20 ps limit                                                                                         recorded
 G4   The last setup repair at global route is     Serious   Hold repair runs after the last setup        Sign-off hold slack of at least 5 ps in each mode
      not followed by hold repair, so an SLVT                repair at global route                       at SS and FF, in both configurations

@@ -74,9 +74,9 @@ shift, FF      +779.5      +12.5
 
 The clock tree stage finds the 116 register paths between the two clocks,
 takes the delay that centres their launch less capture arrivals with
-reg_clk's arrivals later by the lead, inserts whole buffers at the root,
+reg_clk's arrivals later by the reg_clk lead, inserts whole buffers at the root,
 and then tries each delay buffer at each size from BUFx4 to BUFx16f,
-keeping a size where the worst crossing skew falls. Trial 1 used the lead
+keeping a size where the worst crossing skew falls. Trial 1 used the reg_clk lead
 of release 1.1 (14.3 ps, measured there by the means of all registers).
 Its routed worst crossing skew was -20.2 ps at SS. The crossing registers'
 arrivals at the tree stage and on the routed layout (extracted, SS) showed
@@ -90,7 +90,7 @@ reg_clk side, 73 pins, mean       293.1 ps      291.4 ps      -1.7
 ================================  ============  ============  ======
 
 reg_clk drifted 8.1 ps later against core_clk at these registers, not
-14.3 ps, so the lead was set to 8.1 ps. Trial 2 gave the figures in the
+14.3 ps, so the reg_clk lead was set to 8.1 ps. Trial 2 gave the figures in the
 following table, from the project's clock-tree check on its routed layout.
 
 ==============================  =========  =========  =========  =====
@@ -103,7 +103,7 @@ reg_clk insertion, trial 2      298.1      224.5      182.3      420
 ==============================  =========  =========  =========  =====
 
 Trial 2's tree stage chose eight delay buffers (BUFx12f, BUFx16f and six
-BUFx8, 173.1 ps) and predicted -9.2 ps with the lead::
+BUFx8, 173.1 ps) and predicted -9.2 ps with the reg_clk lead::
 
     clock: 116 crossings, worst skew -182.3 ps with a reg_clk lead of 8.1 ps, delay wanted 173.4 ps
 

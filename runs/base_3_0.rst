@@ -151,7 +151,7 @@ release 2.0 (macro buffers sized, period 909 ps)::
 5 reg_clk Lead
 ==============
 
-Trial A aimed the reg_clk root delay with release 2.0's lead of 8.1 ps, and
+Trial A aimed the reg_clk root delay with release 2.0's reg_clk lead of 8.1 ps, and
 its routed crossing skew was -16.0 ps at SS. The crossing registers' mean
 arrivals at the clock tree stage and on the routed layout (extracted, SS,
 ``flow/reports/crossing_drift.tcl``) are given in the following table.
@@ -164,7 +164,7 @@ reg_clk side, 77 pins, mean       283.7 ps      283.8 ps      +0.1
 ================================  ============  ============  ======
 
 reg_clk drifted 14.1 ps later against core_clk at these registers, so the
-lead was set to 14.1 ps. The own clock-tree check gave the crossing skews
+reg_clk lead was set to 14.1 ps. The own clock-tree check gave the crossing skews
 of the following table, in ps.
 
 =========  =========  =========  =========  =====
@@ -179,7 +179,7 @@ Trial C's worst crossings lie on both sides, the core reset synchronizer's
 output register to the register file at SS and TT and a lockup latch to a
 lane multiplier at FF, so no other root delay lowers the worst of the
 three corners. Its reserve is 0.3 ps, and the spread of the crossing
-registers' arrivals, not the lead, sets it. Trial A's TT and trial B's TT
+registers' arrivals, not the reg_clk lead, sets it. Trial A's TT and trial B's TT
 and FF figures were not run.
 
 6 Hold After the Last Setup Repair

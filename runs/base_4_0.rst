@@ -228,7 +228,7 @@ with them.
 6 reg_clk Lead
 ==============
 
-Trial t3 was built with release 3.0's lead of 14.1 ps. Its crossing
+Trial t3 was built with release 3.0's reg_clk lead of 14.1 ps. Its crossing
 registers' mean arrivals, by ``flow/reports/crossing_drift.tcl``, are given
 in the following table.
 
@@ -239,11 +239,11 @@ core_clk side, 122 pins, mean     312.6 ps      308.5 ps      -4.1
 reg_clk side, 110 pins, mean      301.8 ps      302.9 ps      +1.1
 ================================  ============  ============  ======
 
-reg_clk drifted 5.2 ps later against core_clk, so the flow's lead became
+reg_clk drifted 5.2 ps later against core_clk, so the flow's reg_clk lead became
 5.2 ps. Every corner's worst crossing of t3 was negative (the reg_clk
 side early): a scan lockup latch on reg_clk to a lane 0 register at SS,
 TT and FF, with functional crossings from -18.2 to +13.0 ps at FF. With
-the lead of 5.2 ps reg_clk came 8.6 ps later at SS, and the crossing
+the reg_clk lead of 5.2 ps reg_clk came 8.6 ps later at SS, and the crossing
 skews of t4 are 15.5, 12.6 and 14.8 ps, at least 4.5 ps inside the limit.
 Of the 158 crossings, 88 start or end at a scan lockup latch, which is a
 path of mode shift alone; the own check counts them as the flow's
@@ -349,7 +349,7 @@ over 100% (3.0.1: 0.9%). Detailed routing ended with no violation.
   stays on the free clock.
 - Hold at FF fell from +12.6 to +10.4 ps (t5), still above the 5 ps floor.
 - The crossing skew's reserve is 3.1 ps at SS. It comes from the measured
-  lead alone. The spread that sets it is the scan lockup latches' early
+  reg_clk lead alone. The spread that sets it is the scan lockup latches' early
   clock arrivals (section 6), and no flow step bounds it.
 - No lane was given a compact region. The clock network's power fell from
   7.68 to 4.95 mW with the gates, and the tree power of each lane was not

@@ -144,6 +144,6 @@ steps in 703 s, beside the bars clone's build.
   in ``signoff/pending``. The draw meets its 85% bar with no margin.
 - Placed instances are 119,264 against the requirements' estimate of
   48,000, listed in ``signoff/pending``.
-- The crossing skew's reserve of 3.1 ps comes from the measured lead. The
+- The crossing skew's reserve of 3.1 ps comes from the measured reg_clk lead. The
   scan lockup latches' early clock arrivals set it, and no flow step
   bounds them (``runs/base_4_0.rst``, section 6).
